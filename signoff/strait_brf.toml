@@ -1,6 +1,12 @@
 include = ["signoff/strait_brf.limits.toml", "signoff/strait_brf.timing.toml"]
 design = "design.json"
 
+# the stitched chip, routed, with fill and seal ring in the GDS
+[files]
+synth = "build/flow/results/ihp-sg13g2/strait_brf/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/strait_brf/scan/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/strait_brf/scan/strait_brf.gds"
+
 # pad cells, by the locked corners
 [[corner]]
 name = "slow_1p08V_125C"
@@ -27,5 +33,8 @@ model = ["tb/models/sram_1p_bist.sv"]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 model = ["tb/models/sram_1p_bist.sv"]
 
+# busiest frame of the workload, as the run finds it at the pads
 [power]
 workload = "workload"
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"

@@ -253,15 +253,74 @@ module strait_brf_tb;
 
   // runs
 
+  // Frame 1 is the busiest of the case: the sensor streams without a gap, the
+  // lanes run, and the correlator measures 26 bands, the reference band and the
+  // columns sampled in frame 0. Its input frame is the power window.
+  localparam int BUSY_FRAME = 1;
+
+  task automatic watch_busy_frame(int serial);
+    realtime start_ns;
+    realtime end_ns;
+    realtime late_ns;
+    int words_before;
+    int words_inside;
+    int stride;
+    int probe;
+
+    while (frame_first_in.size() <= BUSY_FRAME) @(posedge sens_clk);
+    start_ns = frame_first_in[BUSY_FRAME];
+    words_before = words_checked;
+
+    // The first band measured in the frame is refit a few thousand cycles in.
+    // Its keystone word is read back well before the frame ends, and no later
+    // frame of the case measures it again.
+    stride = int'(params[5]);
+    probe = BUSY_FRAME % stride;
+    for (int f = BUSY_FRAME + 1; f < frames; f++)
+      if (f % stride == probe) fail($sformatf("case workload measures band %0d again in frame %0d", probe, f));
+    if (coef_end[2 * probe] === coef_start[2 * probe])
+      fail($sformatf("the workload case's model leaves band %0d unchanged, so its refit is not shown", probe));
+    wait_position(serial, 10 * line_length / 2);
+    read_coefficients(2 * probe, 1);
+    compare_word(2 * probe, coef_end[2 * probe], "model, within the busy frame");
+    coef_read.delete();
+
+    while (frame_last_in.size() <= BUSY_FRAME) @(posedge sens_clk);
+    end_ns = frame_last_in[BUSY_FRAME];
+    words_inside = words_checked - words_before;
+
+    late_ns = end_ns - start_ns - (frame_pairs - 1) * 2.0 * SENS_HALF;
+    if (late_ns > 1.0 || late_ns < -1.0)
+      fail($sformatf("the busy frame took %0.1f ns, not one pair every sensor clock", end_ns - start_ns));
+
+    // Every binned band of the frame but the last two leaves inside the window.
+    if (words_inside < (band_count / 2 - 2) * line_length / 2)
+      fail($sformatf("only %0d output words left within the busy frame", words_inside));
+    $display("busy frame %0d: %0d pairs in %0.1f ns, %0d output words, band %0d refit inside it",
+             BUSY_FRAME, frame_pairs, end_ns - start_ns, words_inside, probe);
+    $display("FIGURE busy_start_ns %0d", longint'($floor(start_ns)));
+    $display("FIGURE busy_end_ns %0d", longint'($ceil(end_ns)));
+  endtask
+
   task automatic run_workload();
     int cycles;
     int drain;
+    int serial;
     logic [15:0] refit_count;
     // every band remainder by the stride, bands 3 and 64 never measured
     int bands [$] = '{0, 1, 2, 3, 62, 64, 126, 127};
     watchdog_ns = 6.0e6;
     start_case("workload");
-    image_case(1);
+    if (frames <= BUSY_FRAME) fail("the workload case ends before its busy frame");
+    start_imaging(1);
+    for (int f = 0; f < frames; f++) begin
+      if (f == BUSY_FRAME) serial = plan_frame(f);
+      else void'(plan_frame(f));
+    end
+    if (frames > BUSY_FRAME) watch_busy_frame(serial);
+    wait_sent();
+    wait_frames(frames);
+    settle();
 
     read_frame_cycles(cycles);
     check_frame_cycles(cycles);

@@ -19,10 +19,12 @@ bit active_on = 0;
 int active_index = 0;
 int segments_planned = 0;
 bit sens_hold = 0;
+bit sens_first = 0;
 bit sens_last = 0;
 longint pairs_sent = 0;
 longint last_sof_index = -1;
 realtime last_pair_ns = 0;
+realtime frame_first_in [$];
 realtime frame_last_in [$];
 
 // the filler keeps the stream going with whole frames when nothing is planned
@@ -51,6 +53,7 @@ function automatic void drive_next_pair();
   logic [24:0] word;
   sens_valid = 0;
   sens_sof = 0;
+  sens_first = 0;
   sens_last = 0;
   sens_pix = 24'($urandom);
   if (sens_hold) return;
@@ -67,6 +70,7 @@ function automatic void drive_next_pair();
   sens_valid = 1;
   sens_sof = word[24];
   sens_pix = word[23:0];
+  sens_first = active.expected && active_index == 0;
   sens_last = active.expected && active_index == frame_pairs - 1;
   active_index++;
   if (active_index >= active.count) active_on = 0;
@@ -80,6 +84,7 @@ initial begin : sensor
       if (sens_sof) last_sof_index = pairs_sent;
       pairs_sent++;
       last_pair_ns = $realtime;
+      if (sens_first) frame_first_in.push_back($realtime);
       if (sens_last) frame_last_in.push_back($realtime);
     end
     #(1.0 + 0.5 * $urandom_range(0, 7));
