@@ -14,8 +14,17 @@ source [file join $constraints spi.tcl]
 
 # test pins
 # test_mode and scan_en stay free, so clk also reaches every domain through the test clock multiplexers and shift paths get hold repair
-set_input_delay -clock clk -max 0.0 [get_ports {test_mode scan_en}]
-set_input_delay -clock clk -min 0.0 [get_ports {test_mode scan_en}]
+set_input_delay -clock clk -max 0.0 [get_ports test_mode]
+set_input_delay -clock clk -min 0.0 [get_ports test_mode]
+
+# scan_en is timed as in the shift mode, where the tester drives it 10 ns into a 40 ns cycle.
+# A 37.5 ns bound stands in for that cycle here, and hold stays on the launch edge, so its tree gets hold repair without a 7.5 ns setup bound.
+set_input_delay -clock clk -max 10.0 [get_ports scan_en]
+set_input_delay -clock clk -min 0.0 [get_ports scan_en]
+set_max_delay 37.5 -from [get_ports scan_en]
+
+# the sensor and SPI registers see scan_en only in test_mode, where they run on clk
+set_false_path -from [get_ports scan_en] -to [get_clocks {sens_clk spi_sclk}]
 
 # test_mode only changes with the clocks stopped, and each sign-off mode holds it by case analysis,
 # so its paths into the reset bypass and the clock selects are not timed here
@@ -32,3 +41,5 @@ set_false_path -from [get_clocks sens_clk] -through [get_ports {sens_pix* sens_v
 set_false_path -from [get_clocks spi_sclk] -through [get_ports {spi_cs_n spi_mosi}] -to [get_clocks clk]
 set_false_path -from [get_clocks clk] -through [get_ports spi_miso] -to [get_clocks spi_sclk]
 set_false_path -from [get_clocks clk] -to [get_clocks out_clk]
+# scan outputs carry sens_clk and spi_sclk data only in test_mode, where every domain runs on clk
+set_false_path -from [get_clocks {sens_clk spi_sclk}] -to [get_clocks out_clk]

@@ -68,19 +68,76 @@ picture:
 congestion: place
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/congestion.tcl RUN_LOG_NAME_STEM=brf_congestion
 
-# clock tree trial on a stitched copy of the placed database
+# the stitched chip, from the placed database to GDS
+SCAN_FLOORPLAN := $(WORK)/floorplan/scan
 SCAN_RESULTS := $(WORK)/results/ihp-sg13g2/strait_brf/scan
-SCAN_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk \
-  WORK_HOME=$(WORK) FLOW_VARIANT=scan FLOORPLAN_DIR=$(WORK)/floorplan/scan $(FLOW_ARGS)
+SCAN_REPORTS := $(WORK)/reports/ihp-sg13g2/strait_brf/scan
+SCAN_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/chip.mk \
+  WORK_HOME=$(WORK) FLOW_VARIANT=scan FLOORPLAN_DIR=$(SCAN_FLOORPLAN) $(FLOW_ARGS)
+CHIP_CONFIG = flow/config.mk flow/chip.mk
+CTS_CONFIG = $(CHIP_CONFIG) flow/cts.mk
+ROUTE_CONFIG = $(CTS_CONFIG) flow/route.mk
 
-.PHONY: cts-trial
-cts-trial: place
-	mkdir -p $(SCAN_RESULTS) $(WORK)/floorplan/scan
-	cp $(FLOORPLAN)/floorplan.tcl $(FLOORPLAN)/floorplan.mk $(WORK)/floorplan/scan/
-	cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(SCAN_RESULTS)/
+.PHONY: stitch cts grt route final gds run-stitch run-cts run-grt run-route run-final run-gds
+
+stitch: place
+	$(STAGE) stitch --in $(CHIP_CONFIG) flow/stitch.tcl flow/scan_stitch.tcl flow/output_registers.tcl \
+	  constraints scripts/scan_shift_sim.py $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc \
+	  --out $(SCAN_RESULTS)/3_place.odb -- $(MAKE) -f flow/Makefile run-stitch
+
+cts: stitch
+	$(STAGE) cts --in $(CTS_CONFIG) flow/sram_clock.tcl flow/cts.tcl flow/hold.tcl constraints \
+	  $(SCAN_RESULTS)/3_place.odb --out $(SCAN_RESULTS)/4_cts.odb -- $(MAKE) -f flow/Makefile run-cts
+
+grt: cts
+	$(STAGE) grt --in $(ROUTE_CONFIG) flow/fastroute.tcl flow/global_route.tcl flow/clock_ndr.tcl flow/cts_report.tcl \
+	  $(SCAN_RESULTS)/4_cts.odb --out $(SCAN_RESULTS)/5_1_grt.odb -- $(MAKE) -f flow/Makefile run-grt
+
+route: grt
+	$(STAGE) route --in $(ROUTE_CONFIG) flow/route_fill.tcl $(SCAN_RESULTS)/5_1_grt.odb \
+	  --out $(SCAN_RESULTS)/5_route.odb -- $(MAKE) -f flow/Makefile run-route
+
+final: route
+	$(STAGE) final --in $(ROUTE_CONFIG) $(SCAN_RESULTS)/5_route.odb \
+	  --out $(SCAN_RESULTS)/6_final.odb $(SCAN_RESULTS)/6_final.gds -- $(MAKE) -f flow/Makefile run-final
+
+gds: final
+	$(STAGE) finish --in flow/finish.py $(SCAN_RESULTS)/6_final.gds \
+	  --out $(SCAN_RESULTS)/strait_brf.gds -- $(MAKE) -f flow/Makefile run-gds
+
+# the stitched copy starts from the placed database of the base variant
+run-stitch:
+	mkdir -p $(SCAN_RESULTS) $(SCAN_FLOORPLAN)
+	cp $(FLOORPLAN)/floorplan.tcl $(FLOORPLAN)/floorplan.mk $(SCAN_FLOORPLAN)/
+	cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(RESULTS)/1_2_yosys.v $(SCAN_RESULTS)/
 	$(SCAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/stitch.tcl RUN_LOG_NAME_STEM=3_7_scan_stitch
 	$(PYTHON) $(ROOT)/scripts/scan_shift_sim.py --netlist $(SCAN_RESULTS)/3_scan.v \
-	  --chains $(SCAN_RESULTS)/chains.txt --work $(ROOT)/build/scan_sim_scan
+	  --chains $(SCAN_RESULTS)/chains.txt --work $(ROOT)/build/scan_sim_stitch
+
+# hold of the divided clocks is repaired in a session for each corner
+run-cts:
 	$(SCAN_ORFS) do-4_1_cts do-4_cts
+	$(SCAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/hold.tcl RUN_LOG_NAME_STEM=4_2_hold
+	$(SCAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/hold.tcl RUN_LOG_NAME_STEM=4_3_hold_fast CORNERS=fast
+	$(SCAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/hold.tcl RUN_LOG_NAME_STEM=4_4_hold_slow CORNERS=slow
+	$(SCAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/cts_report.tcl RUN_LOG_NAME_STEM=brf_4_cts_report_slow \
+	  BRF_STAGE=4_cts CORNERS=slow
+	$(SCAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/cts_report.tcl RUN_LOG_NAME_STEM=brf_4_cts_report_fast \
+	  BRF_STAGE=4_cts CORNERS=fast
+
+run-grt:
 	$(SCAN_ORFS) do-5_1_grt
-	$(SCAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/cts_report.tcl RUN_LOG_NAME_STEM=brf_5_1_grt_cts_report
+	$(SCAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/cts_report.tcl RUN_LOG_NAME_STEM=brf_5_1_grt_report_slow \
+	  BRF_STAGE=5_1_grt CORNERS=slow
+	$(SCAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/cts_report.tcl RUN_LOG_NAME_STEM=brf_5_1_grt_report_fast \
+	  BRF_STAGE=5_1_grt CORNERS=fast
+
+run-route:
+	$(SCAN_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+run-final:
+	$(SCAN_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(SCAN_ORFS) do-gds
+
+run-gds:
+	$(PYTHON_EXE) $(ROOT)/flow/finish.py $(SCAN_RESULTS)/6_final.gds $(SCAN_RESULTS)/strait_brf.gds

@@ -12,7 +12,7 @@ if { [string match 5_* $stage] } {
 } else {
   estimate_parasitics -placement
 }
-set report [open $::env(REPORTS_DIR)/brf_${stage}_cts.rpt w]
+set report [open $::env(REPORTS_DIR)/brf_${stage}_slack_[join $::env(CORNERS) _].rpt w]
 
 proc group_slack { scene min_max } {
   set rows {}

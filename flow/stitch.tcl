@@ -1,6 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
+read_sdc $::env(BRF_ROOT)/constraints/flow.sdc
 
+source $::env(BRF_ROOT)/flow/output_registers.tcl
 source $::env(BRF_ROOT)/flow/scan_stitch.tcl
 
 # scan enable and long scan nets
