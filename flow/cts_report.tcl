@@ -7,7 +7,6 @@ load_design $stage.odb 3_place.sdc
 set ::clock_tree_built [expr { ![string match 3_* $stage] }]
 read_sdc $::env(BRF_ROOT)/constraints/flow.sdc
 if { [string match 5_* $stage] } {
-  source $::env(FASTROUTE_TCL)
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

@@ -1,5 +1,4 @@
 # global route
-export FASTROUTE_TCL = $(BRF_ROOT)/flow/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(BRF_ROOT)/flow/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_REPORT_METRICS = 1

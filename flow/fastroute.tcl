@@ -1,7 +1,0 @@
-# Metal2 and Metal3 carry most pins and short hops, so the router sees less of
-# them and spreads long wires upward, which shortens detailed routing.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -1,0 +1,26 @@
+# Repair at global route strings rebuffer cells along side paths. They are
+# removed in a session of their own, because remove_buffers crashes while the
+# global router is in incremental mode, and the design is routed again with
+# the layer adjustments that the floorplan stored.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_1_grt.odb 5_1_grt.sdc
+
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+source $::env(BRF_ROOT)/flow/unchain.tcl
+check_placement -verbose
+
+pin_access
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_unchain.rpt
+estimate_parasitics -global_routing
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
