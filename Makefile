@@ -5,7 +5,7 @@ STAGE = $(PYTHON) scripts/stage.py
 PLACED = build/flow/results/ihp-sg13g2/strait_brf/base/3_place.odb
 
 .PHONY: all test cases model-test unit bench coverage mutants function synth floorplan place check-place congestion early \
-	signoff clean
+	chip signoff signoff-run project-checks scan-sim reset-sim utilization clock-trunks em clean
 
 all: place
 
@@ -51,8 +51,43 @@ early: place
 # what CI runs
 test: model-test unit function check-place congestion early
 
-signoff:
-	$(SIGNOFF) --out build/signoff/full
+# the routed chip, its GDS and the whole sign-off
+CHIP = build/flow/results/ihp-sg13g2/strait_brf/scan
+SIGNOFF_OUT = build/signoff/full
+
+chip:
+	$(MAKE) -f flow/Makefile gds
+
+signoff: chip
+	$(MAKE) -k signoff-run project-checks
+
+signoff-run:
+	$(SIGNOFF) -j $(JOBS) --out $(SIGNOFF_OUT)
+
+# project checks on the final netlist and database
+project-checks: scan-sim reset-sim utilization clock-trunks em
+
+scan-sim:
+	$(PYTHON) scripts/scan_shift_sim.py --self-test --netlist $(CHIP)/6_final.v --chains $(CHIP)/chains.txt \
+	  --work build/checks/scan_sim_self
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(CHIP)/6_final.v --chains $(CHIP)/chains.txt \
+	  --work build/checks/scan_sim
+
+reset-sim:
+	$(PYTHON) scripts/reset_xsim.py --self-test --netlist $(CHIP)/6_final.v --work build/checks/reset_sim_self
+	$(PYTHON) scripts/reset_xsim.py --netlist $(CHIP)/6_final.v --work build/checks/reset_sim
+
+utilization:
+	openroad -python -no_init -exit scripts/check_utilization.py $(CHIP)/3_place.odb --self-test
+	openroad -python -no_init -exit scripts/check_utilization.py $(CHIP)/3_place.odb
+
+clock-trunks:
+	openroad -python -no_init -exit scripts/check_clock_trunks.py $(CHIP)/6_final.odb --self-test
+	openroad -python -no_init -exit scripts/check_clock_trunks.py $(CHIP)/6_final.odb
+
+em: signoff-run
+	openroad -python -no_init -exit scripts/check_em.py $(SIGNOFF_OUT)/ir --odb $(CHIP)/6_final.odb --self-test
+	openroad -python -no_init -exit scripts/check_em.py $(SIGNOFF_OUT)/ir --odb $(CHIP)/6_final.odb
 
 clean:
 	rm -rf build/flow build/signoff build/stamps build/unit

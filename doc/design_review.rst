@@ -99,8 +99,10 @@ floorplan rework, blocks sign-off as planned.
      - ``out_clk`` comes from a falling-edge half-rate register and rises
        11.25 ns after the launch edge. Each output register sits beside its
        pad.
-     - Sign-off slack on the ``out_*`` ports in ``func`` at the slow and
-       fast corners: not run yet (needs the routed chip).
+     - Placement: the output registers stand 55 to 76 um from their pads'
+       pins (two at 111 and 171 um) and ``out_clk``'s at 68 um (run
+       route-1). Sign-off slack on the ``out_*`` ports in ``func`` at the
+       slow and fast corners: not run yet (needs the routed chip).
    * - DR-9
      - Every output pad's Liberty capacitance limit is below the 10 pF
        board load.

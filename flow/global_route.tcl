@@ -1,3 +1,20 @@
+# routing tracks on the cells' grid
+# The platform puts vertical tracks at 0.42 um, which misses the 0.48 um site
+# grid that the cells' pins follow, and detailed routing then spent its
+# iterations on Metal2 shorts and spacing (run route-1, 55,000 after three
+# iterations). Every routing layer gets vertical tracks at the site pitch and
+# horizontal tracks at a ninth of the row.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  set grid [$block findTrackGrid [$tech findLayer $name]]
+  if { $grid != "NULL" } {
+    odb::dbTrackGrid_destroy $grid
+  }
+  make_tracks $name -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+set_global_routing_layer_adjustment Metal2-Metal5 0.3
+
 source $::env(BRF_ROOT)/flow/clock_ndr.tcl
 
 # Hold of the divided clocks was repaired one corner at a time after the tree.

@@ -1,7 +1,7 @@
 # Repair at global route strings rebuffer cells along side paths. They are
 # removed in a session of their own, because remove_buffers crashes while the
 # global router is in incremental mode, and the design is routed again with
-# the layer adjustments that the floorplan stored.
+# the tracks and layer adjustments that global route stored.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 

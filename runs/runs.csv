@@ -13,3 +13,6 @@ place-7,placement with setup repair,0.000,-1.374,0.002,0,,1109516,53.06,"clean c
 cts-1,scan stitching,,,,,,,,"8 chains of 1057 or 1058 flops on the placed database; shift simulation passes"
 cts-1a,clock tree at global route,-3.829,-3265.627,-6.315,0,,,,"buffer distance 100 um; 2,728 clk setup misses, not broken down; SRAM clocks 2.3 ns early"
 cts-1b,clock tree at global route,-4.724,-4785.275,-5.776,0,,,,"buffer distance 200 um and balanced levels; clk skew 1.94 ns; out_clk register 734 um from its pad"
+route-1a,clock tree (placement parasitics),-0.620,-6.629,-0.136,,,,,"slow and fast corners read alone; SRAMs on the register tree; divided clocks' hold per corner"
+route-1b,global route with repair,-1.175,-20.314,-0.099,0,,,,"146 rebuffer cells strung on side paths"
+route-1c,global route after removing the strings,-0.717,-13.051,-0.028,0,,,,"routed again with the floorplan's layer adjustments; 0 antenna violations"

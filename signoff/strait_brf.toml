@@ -1,6 +1,9 @@
 include = ["signoff/strait_brf.limits.toml", "signoff/strait_brf.timing.toml"]
 design = "design.json"
 
+# a flat 3.5 mm2 chip with its pad ring
+patience = 3
+
 # the stitched chip, routed, with fill and seal ring in the GDS
 [files]
 synth = "build/flow/results/ihp-sg13g2/strait_brf/base/1_2_yosys.v"
@@ -38,3 +41,7 @@ model = ["tb/models/sram_1p_bist.sv"]
 workload = "workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
+
+# the main rules, as at a release of this size
+[decks]
+extra_rules = false
