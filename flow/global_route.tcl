@@ -3,7 +3,9 @@
 # grid that the cells' pins follow, and detailed routing then spent its
 # iterations on Metal2 shorts and spacing (run route-1, 55,000 after three
 # iterations). Every routing layer gets vertical tracks at the site pitch and
-# horizontal tracks at a ninth of the row.
+# horizontal tracks at a ninth of the row. The floorplan's layer adjustments
+# stay: with 0.3 on every layer, global route still overflowed after five
+# rounds of 30 extra iterations (run route-2a).
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -13,7 +15,6 @@ foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
   }
   make_tracks $name -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 }
-set_global_routing_layer_adjustment Metal2-Metal5 0.3
 
 source $::env(BRF_ROOT)/flow/clock_ndr.tcl
 

@@ -1,0 +1,275 @@
+"""usage: $PYTHON_EXE flow/finish.py 6_final.gds strait_brf.gds"""
+
+import argparse
+import fnmatch
+import math
+import os
+import subprocess
+import sys
+import tempfile
+import time
+
+import klayout.db as db
+
+TOP = "strait_brf"
+KIT = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout")
+
+# cells that take no fill on any layer, and the cells of the rows
+MACROS = ["RM_IHPSG13_*", "sg13g2_IOPad*", "sg13g2_Filler*", "sg13g2_Corner", "bondpad_*"]
+ROW_CELLS = ["sg13g2_*"]
+
+# fill and the design keep 5 um from the seal ring, beyond the 4.9 um that the kit asks of Activ
+SEAL_SPACE = 5.0
+EDGE_SEAL = (39, 0)
+
+# front end keep-outs, from the Activ and GatPoly filler rules
+CELL_KEEP = 1.1
+FRONT_END_KEEP = [((1, 0), 1.1), ((1, 20), 1.1), ((5, 0), 1.1), ((6, 0), 1.1), ((14, 0), 1.1),
+                  ((7, 21), 1.1), ((28, 0), 1.1), ((31, 0), 1.1), ((32, 0), 1.1), ((26, 0), 1.1),
+                  ((46, 21), 1.5), ((1, 23), 0.0), ((5, 23), 0.0)]
+
+# Each Activ square is crossed by a GatPoly bar that overhangs it by 0.2 um. The bar covers 4 of
+# the square's 5 um, because the global GatPoly minimum of 15% is the tightest rule on this die.
+FRONT_END_TILES = [
+    ((6.0, 7.0), [((1, 22), (0.7, 1.0, 5.3, 6.0)), ((5, 22), (0.5, 1.5, 5.5, 5.5))]),
+    ((3.4, 3.6), [((1, 22), (0.7, 0.6, 2.7, 3.0)), ((5, 22), (0.5, 1.1, 2.9, 2.5))]),
+]
+
+# metals: drawn layer, space to drawn metal, space between fill shapes, space to TRANS,
+# square sizes by pass
+METALS = {
+    "Metal1": (8, 1.0, 1.2, 1.0, [5.0, 2.0]),
+    "Metal2": (10, 1.0, 1.2, 1.0, [5.0, 2.0]),
+    "Metal3": (30, 1.0, 1.2, 1.0, [5.0, 2.0]),
+    "Metal4": (50, 1.0, 1.2, 1.0, [5.0, 2.0]),
+    "Metal5": (67, 1.0, 1.2, 1.0, [5.0, 2.0]),
+    "TopMetal1": (126, 3.0, 3.0, 4.9, [9.0, 5.0]),
+    "TopMetal2": (134, 3.0, 3.0, 4.9, [9.0, 5.0]),
+}
+
+# Metal fill brings every window of the die to this density where there is room. The kit allows
+# 35 to 60% over the die (25 to 70% on the top metals), and 25 to 75% in any 800 um window.
+METAL_TARGET = 0.45
+WINDOW = 200.0
+MOST_COVERAGE = 0.65
+THREADS = 3
+
+FILL = 22
+NO_METAL_FILL = (160, 0)
+TRANS = (26, 0)
+BOUNDARY = 189
+
+
+def log(text):
+    print(f"finish: {text}", flush=True)
+
+
+def um(value):
+    return int(round(value / layout.dbu))
+
+
+def area(region):
+    return region.area() * layout.dbu ** 2
+
+
+def flat(spec, skipped=()):
+    index = layout.find_layer(*spec)
+    if index is None:
+        return db.Region()
+    shapes = top.begin_shapes_rec(index)
+    for pattern in skipped:
+        shapes.unselect_cells(pattern)
+    return db.Region(shapes).merged()
+
+
+class WindowAreas(db.TileOutputReceiver):
+    def __init__(self):
+        self.areas = {}
+
+    def put(self, column, row, tile, value, dbu, clip):
+        self.areas[(column, row)] = value * dbu * dbu
+
+
+def window_areas(spec):
+    """Drawn area of a layer in each window, the cells' shapes included."""
+    processor = db.TilingProcessor()
+    processor.input("drawn", layout, top.cell_index(), layout.layer(*spec))
+    processor.dbu = layout.dbu
+    processor.tile_origin(die_um.left, die_um.bottom)
+    processor.tile_size(WINDOW, WINDOW)
+    processor.tiles(window_columns, window_rows)
+    processor.threads = THREADS
+    receiver = WindowAreas()
+    processor.output("areas", receiver)
+    processor.queue("_output(areas, (drawn & _tile).area)")
+    processor.execute(f"density of {spec}")
+    return receiver.areas
+
+
+def fill(region, pitch, shapes):
+    """One pass of fill tiles, each holding the given (layer, box) shapes. Returns the room left."""
+    tile = scratch.create_cell(f"tile{scratch.cells()}")
+    for spec, box in shapes:
+        tile.shapes(scratch.layer(*spec)).insert(db.DBox(*box))
+    footprint = db.Box(0, 0, um(pitch[0]), um(pitch[1]))
+    remaining = db.Region()
+    holder.fill_region(region, tile.cell_index(), footprint, db.Vector(footprint.width(), 0),
+                       db.Vector(0, footprint.height()), None, remaining, db.Vector(0, 0), None)
+    return remaining
+
+
+parser = argparse.ArgumentParser(description="Adds the seal ring and the fill to the chip's GDS.")
+parser.add_argument("input")
+parser.add_argument("output")
+arguments = parser.parse_args()
+
+start = time.time()
+layout = db.Layout()
+layout.read(arguments.input)
+top = layout.cell(TOP)
+if top is None or len(layout.top_cells()) != 1:
+    sys.exit(f"finish: {arguments.input} must hold exactly one top cell, {TOP}")
+die = top.bbox()
+die_um = die.to_dtype(layout.dbu)
+die_area = area(db.Region(die))
+log(f"die {die_um.width():.2f} x {die_um.height():.2f} um")
+
+# seal ring
+folder = tempfile.TemporaryDirectory(prefix="finish")
+seal_gds = os.path.join(folder.name, "sealring.gds")
+environment = dict(os.environ, PDK="ihp-sg13g2", KLAYOUT_PATH=KIT)
+
+# The PCell lays its width along y, so the die height goes to 'width'.
+command = ["klayout", "-n", "sg13g2", "-zz", "-r", os.path.join(KIT, "tech", "scripts", "sealring.py"),
+           "-rd", f"width={die_um.height()}", "-rd", f"height={die_um.width()}", "-rd", f"output={seal_gds}"]
+generator = subprocess.run(command, env=environment, capture_output=True, text=True)
+if generator.returncode != 0 or not os.path.exists(seal_gds):
+    sys.exit(f"finish: sealring.py failed\n{generator.stdout}{generator.stderr}")
+seal = db.Layout()
+seal.read(seal_gds)
+seal_top = seal.top_cell()
+if seal_top.dbbox() != die_um:
+    sys.exit(f"finish: the seal ring spans {seal_top.dbbox()}, the die {die_um}")
+
+ring = db.Region()
+edge_seal = db.Region()
+for index in seal.layer_indexes():
+    info = seal.get_info(index)
+    if info.datatype == 0:
+        ring += db.Region(seal_top.begin_shapes_rec(index))
+    if (info.layer, info.datatype) == EDGE_SEAL:
+        edge_seal += db.Region(seal_top.begin_shapes_rec(index))
+inner = edge_seal.merged().holes() - ring.sized(um(SEAL_SPACE))
+
+# the design must lie inside the ring
+design = db.Region()
+for instance in top.each_inst():
+    design.insert(instance.bbox())
+for index in layout.layer_indexes():
+    if layout.get_info(index).layer != BOUNDARY:
+        design += db.Region(top.shapes(index))
+outside = design - inner
+if not outside.is_empty():
+    sys.exit(f"finish: the design reaches into the seal ring at {outside.bbox().to_dtype(layout.dbu)}")
+log(f"seal ring inside {edge_seal.holes().bbox().to_dtype(layout.dbu)}, "
+    f"design inside {design.bbox().to_dtype(layout.dbu)}")
+
+# Only polygons are copied. The ring's registration texts are left out, because Magic would read
+# them as net names of the top cell.
+for index in seal.layer_indexes():
+    info = seal.get_info(index)
+    polygons = db.Region(seal_top.begin_shapes_rec(index))
+    if not polygons.is_empty():
+        top.shapes(layout.layer(info.layer, info.datatype)).insert(polygons)
+log(f"seal ring added, {time.time() - start:.0f} s")
+
+# keep-outs
+macros = db.Region()
+rows = db.Region()
+for instance in top.each_inst():
+    name = instance.cell.name
+    if any(fnmatch.fnmatchcase(name, pattern) for pattern in MACROS):
+        macros.insert(instance.bbox())
+    elif any(fnmatch.fnmatchcase(name, pattern) for pattern in ROW_CELLS):
+        rows.insert(instance.bbox())
+macros.merge()
+rows.merge()
+
+scratch = db.Layout()
+scratch.dbu = layout.dbu
+holder = scratch.create_cell("holder")
+
+# Activ and GatPoly stay outside every cell, and a cell's bounding box holds all of its shapes,
+# so only the top cell's own shapes are read here.
+room = inner - macros.sized(um(CELL_KEEP)) - rows.sized(um(CELL_KEEP))
+for spec, distance in FRONT_END_KEEP:
+    index = layout.find_layer(*spec)
+    if index is not None:
+        room -= db.Region(top.shapes(index)).sized(um(distance))
+log(f"front end: {area(room) / 1e6:.3f} mm2 of room")
+for pitch, shapes in FRONT_END_TILES:
+    room = fill(room, pitch, shapes)
+log(f"front end filled, {time.time() - start:.0f} s")
+
+# metals, window by window
+step = um(WINDOW)
+window_columns = math.ceil(die.width() / step)
+window_rows = math.ceil(die.height() / step)
+borders = db.Region()
+for column in range(1, window_columns):
+    borders.insert(db.Box(die.left + column * step - 1, die.bottom, die.left + column * step + 1, die.top))
+for row in range(1, window_rows):
+    borders.insert(db.Box(die.left, die.bottom + row * step - 1, die.right, die.bottom + row * step + 1))
+
+drawn_areas = {}
+trans = flat(TRANS)
+for name, (number, keep, space, trans_keep, sizes) in METALS.items():
+    drawn_in = window_areas((number, 0))
+    drawn_areas[number] = sum(drawn_in.values())
+
+    # Metal1 fill stays out of the rows, which the cells' own Metal1 crowds.
+    skipped = MACROS + ROW_CELLS if number == 8 else MACROS
+    drawn = (flat((number, 0), skipped) + flat((number, 2), skipped)).merged()
+    blocked = (drawn + macros).sized(um(keep - space / 2)) + trans.sized(um(trans_keep - space / 2))
+    blocked += flat((number, 23)) + flat(NO_METAL_FILL)
+    if number == 8:
+        blocked += rows.sized(um(keep - space / 2))
+
+    room_in = {}
+    for piece in (inner - blocked - borders).each():
+        box = piece.bbox()
+        window = ((box.left - die.left) // step, (box.bottom - die.bottom) // step)
+        room_in.setdefault(window, db.Region()).insert(piece)
+
+    for window, room in room_in.items():
+        corner = die.p1 + db.Vector(window[0] * step, window[1] * step)
+        window_box = die & db.Box(corner, corner + db.Vector(step, step))
+        wanted = METAL_TARGET * window_box.area() * layout.dbu ** 2 - drawn_in.get(window, 0.0)
+        coverage = min(wanted / area(room), MOST_COVERAGE)
+        if coverage <= 0:
+            continue
+        for size in sizes:
+            pitch = max(size + space, round(size / math.sqrt(coverage), 2))
+            margin = (pitch - size) / 2
+            room = fill(room, (pitch, pitch), [((number, FILL), (margin, margin, margin + size, margin + size))])
+    log(f"{name} filled, {time.time() - start:.0f} s")
+
+# flatten the fill into the top cell
+table = []
+for index in scratch.layer_indexes():
+    info = scratch.get_info(index)
+    shapes = db.Region(holder.begin_shapes_rec(index))
+    top.shapes(layout.layer(info.layer, info.datatype)).insert(shapes)
+    before = drawn_areas.get(info.layer)
+    table.append((info.layer, shapes.count(), area(shapes), before))
+
+for number, count, fill_area, before in sorted(table):
+    line = f"layer {number}/{FILL}: {count} shapes, {100 * fill_area / die_area:.2f}% of the die"
+    if before is not None:
+        line += f", {100 * before / die_area:.2f}% drawn, {100 * (before + fill_area) / die_area:.2f}% in all"
+    log(line)
+
+options = db.SaveLayoutOptions()
+options.write_context_info = False
+layout.write(arguments.output, options)
+log(f"{arguments.output} written, {time.time() - start:.0f} s")
