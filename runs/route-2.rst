@@ -70,3 +70,31 @@ Slack at global route, one corner loaded at a time:
    * - Global-route overflow
      - 0
      - 0
+
+Detailed route
+--------------
+
+Detailed routing (route-2b) ran its first iteration and was then stopped at
+the end of the session. Against route-1, the new tracks took the violations
+after the first iteration from 109,436 to 79,694 and Metal2 spacing from
+40,548 to 15,279, but Metal2 shorts stay high:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 79694.
+   Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+   Metal Spacing        0      0  15279      0   1443      0    121      0     21
+   Recheck            145      0   7840      0   4508      0   1010      0    326
+   Short                0    130  36763    307  11099     59    397      5    225
+
+The first iteration took 22 minutes on eight threads, as in route-1, so the
+tracks alone do not give the shorter route that a third of the time would
+mean. Where the Metal2 shorts gather was not read, since the router writes
+its marker file only every fifth iteration.
+
+Not checked
+-----------
+
+No detailed route finished, so fill, seal ring, GDS, the whole sign-off run
+and the project checks on the routed chip were not run. The ``grt``, ``route``
+and ``final`` stamps were not written.

@@ -16,3 +16,7 @@ cts-1b,clock tree at global route,-4.724,-4785.275,-5.776,0,,,,"buffer distance 
 route-1a,clock tree (placement parasitics),-0.620,-6.629,-0.136,,,,,"slow and fast corners read alone; SRAMs on the register tree; divided clocks' hold per corner"
 route-1b,global route with repair,-1.175,-20.314,-0.099,0,,,,"146 rebuffer cells strung on side paths"
 route-1c,global route after removing the strings,-0.717,-13.051,-0.028,0,,,,"routed again with the floorplan's layer adjustments; 0 antenna violations"
+route-1d,detailed route,,,,,54743,,,"stopped after three iterations (109,436 then 58,797 then 54,743), nearly all Metal2 shorts and spacing; platform tracks at 0.42 um miss the 0.48 um pin grid"
+route-2a,global route on tracks at the site pitch,,,,,,,,"layer adjustment 0.3: overflow through five rounds of 30 extra iterations, clock NDRs dropped; stopped"
+route-2b,global route on tracks at the site pitch,-0.866,-13.147,-0.033,0,,,,"floorplan's adjustments; demand 678,276 edges against 777,205; 53 rebuffer cells unstrung"
+route-2c,detailed route,,,,,79694,,,"stopped at the end of the session after the first iteration (route-1: 109,436); Metal2 shorts 36,763"

@@ -25,12 +25,16 @@ Figures come from the runs named, on the RTL of the commit given under Status.
 | Drain (last input pixel to last binned pixel, at the pads) | at most 2,100 cycles | 1,405 | bench `workload`, `FIGURE drain_cycles` |
 | Bands refit in a frame | at least 26 | 26 | bench `workload`, `FIGURE refit_bands` |
 | Bench runs | all pass | 16 of 16 items | `make bench` |
-| Line and branch coverage | at least 90% | 97.6% and 96.3% | `make coverage` |
+| Bench runs on gates (synthesis netlist and stitched placed netlist) | all pass | 22 of 22 | `signoff --only gatesim` on the placed database, not on the routed one |
+| Line and branch coverage | at least 90% | 97.6% and 96.3% | `make coverage` (in CI) |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 24 of 30 / 16 of 20 | `make mutants`, runs/mutants.rst |
 | Cell instances | about 31,000 | 62,672 logic cells without the 69,095 ABC buffers (8,460 flops, 35 clock gates) | synthesis of runs/place-7.rst; runs/synth-1.rst |
-| Placed clk worst slack, slow corner, 5% OCV, 225 ps | at least -0.375 ns | 0.000 ns (out_clk group -0.128 ns with ideal clocks) | runs/place-7.rst |
-| Global-route overflow at placement | none | 0 | runs/place-7.rst |
-| Utilization of the L | 53% at RTL freeze | 53.06% | runs/place-7.rst |
+| Utilization of the L | 53% at RTL freeze | 53.06% | runs/place-7.rst, runs/route-1.rst |
+| Scan chains | 8 of equal length, shift through every chain | 8 of 1,057 or 1,058 flops, shift simulation passes on the stitched netlist | runs/route-1.rst |
+| clk setup after the tree, slow corner, 5% OCV, 225 ps | no negative slack | -0.620 ns (36 endpoints) at the tree, -0.866 ns (72) at global route | runs/route-1.rst, runs/route-2.rst |
+| Hold after the tree, fast corner | no negative slack | -0.033 ns (2 endpoints) at global route | runs/route-2.rst |
+| Output registers beside their pads (DR-8) | beside the pad | 55 to 76 um from the pad pin, two at 111 and 171 um; `out_clk` 68 um | runs/route-1.rst |
+| Global-route overflow | none | 0 | runs/route-2.rst |
 | Setup and hold after routing, every mode and corner | no negative slack | not run yet | |
 | Static IR drop per rail | at most 1.6% | not run yet | |
 | Supply current density | at most 35% of DCCURRENTDENSITY | not run yet (script ready) | |
@@ -39,8 +43,12 @@ Figures come from the runs named, on the RTL of the commit given under Status.
 
 ## Status
 
-The chip is not signed off. The figures above come from commit f83432c (CI run of runs/place-7.rst) and
-the runs named in the table; runs/runs.csv lists every flow run.
+The chip is not signed off. The RTL is frozen (see the specification), with
+the outline of the table in its Floorplan section. Flow figures come from
+runs route-1 and route-2 (route-2 on the flow of commit 93a5893, with the RTL
+and constraints of commit 19810e5, whose CI dry run passed); the bench,
+coverage and mutant figures were taken again on commit a568c90 with the same
+RTL. runs/runs.csv lists every flow run.
 
 Closed:
 
@@ -49,20 +57,38 @@ Closed:
 - Bit-accurate reference model with 50 tests, and the generator of the
   bench's seven cases in tests/cases/.
 - The whole RTL at full size (`BUTTERFLIES` = 1, because the band-selection
-  rule fixes the refit rate and a second butterfly would not raise it).
-- The top-level bench through the pads (11 runs, about 25 s of simulation)
-  and the correlator's unit bench; both match the model bit for bit.
+  rule fixes the refit rate and a second butterfly would not raise it), frozen.
+- The top-level bench through the pads (11 runs, about 25 s of simulation),
+  its power window on the busiest frame of the workload, and the correlator's
+  unit bench; both benches match the model bit for bit. Every run also passes
+  on gates, on the synthesis netlist and on the stitched placed netlist.
 - Constraints for `func`, `shift` and `bist`, and the flow SDC.
-- The flow through global placement on the L-shaped floorplan, with pads and
-  macros placed by rule, the L-following power grid and scan flops, its
+- The flow through global placement on the L-shaped floorplan, with its
   checks, the early sign-off run and the floorplan check, all in CI.
-- Scan stitching and the project's own checks (scan shift simulation,
-  four-state reset simulation, utilization, clock trunks, electromigration),
-  each with a self-test that fails; stitching runs only in the trial variant
-  `scan`, and the checks are not yet part of `make signoff`.
+- Scan stitching, the clock trees and global routing as staged flow targets
+  (`make -f flow/Makefile grt`), with the SRAMs on the register tree, hold
+  repaired corner by corner for the divided clocks and the output registers
+  at their pads.
+- `make signoff`, which builds the chip to GDS, runs the whole sign-off and
+  the project's checks (scan shift simulation, four-state reset simulation,
+  utilization, clock trunks, electromigration), each with a self-test.
 
 Open:
 
+- Detailed routing has not finished. Run route-1 was stopped with 54,743
+  violations after three iterations, nearly all on Metal2, where the
+  platform's tracks miss the cells' pin grid. Run route-2 routes on tracks at
+  the site pitch and reaches global route with no overflow, but its detailed
+  route did not finish within the session (runs/route-2.rst). So fill, seal
+  ring, GDS and the whole sign-off run in every mode and corner are still to
+  come, and so are the project checks on the routed chip, the gate-level runs
+  on the final netlist and the power and drop figures. `flow/finish.py` (fill
+  in tiles and the kit's seal ring) has been run on a globally routed test
+  GDS only.
+- Setup after the tree misses by up to 0.72 ns at global route, mostly on
+  refit's `step_word`, the store's stream registers and the peak tracker, and
+  fast hold by 0.03 ns on two endpoints. The clk tree spreads its registers
+  over about 1.7 ns at the slow corner, the gated subtrees arriving last.
 - The mutant bar over all modules: 24 of 30 caught against 26. The six
   survivors change nothing seen at the pads (runs/mutants.rst); the row
   stands in signoff/pending.
@@ -71,14 +97,6 @@ Open:
 - The parabola peak reads about half of a fractional shift on a whitened
   peak, so smile converges to 55 to 70% of its value (specification,
   Measurement accuracy).
-- Clock trees: a first trial (runs/cts-1.rst) stitched the eight scan chains
-  (the shift simulation passes), built the trees and routed globally with no
-  overflow, but timing after the tree is far from closed (clk setup -4.72 ns)
-  because `scan_en` is timed as a one-cycle input and the SRAMs sit on a
-  shallow tree of their own. The output registers are 57 to 197 um from their
-  pads and the `out_clk` register 734 um, not beside them yet.
-- Detailed routing, fill, seal ring, GDS and the whole sign-off run are still
-  to come, and so are RTL freeze and `make signoff` as a rebuild to GDS.
 
 
 ## Tools
@@ -106,5 +124,6 @@ database and the floorplan check.
 | `make bench` | the top-level bench through `signoff` |
 | `make synth`, `make floorplan`, `make place` | the flow stages, rerun when their inputs' content changes |
 | `make early` | `signoff run --early` on the placed database |
-| `make check-floorplan` | the floorplan and scan check on the placed database |
-| `make signoff` | every sign-off check |
+| `make check-place` | the floorplan and scan check on the placed database |
+| `make chip` | the stitched chip through clock tree, routing, fill and seal ring to GDS |
+| `make signoff` | `make chip`, then the whole sign-off run and the project's checks |
