@@ -96,5 +96,6 @@ Not checked
 -----------
 
 No detailed route finished, so fill, seal ring, GDS, the whole sign-off run
-and the project checks on the routed chip were not run. The ``grt``, ``route``
-and ``final`` stamps were not written.
+and the project checks on the routed chip were not run. Route-2b ran through
+``make -f flow/Makefile final``, so the stages up to ``grt`` are stamped and
+the next call starts at ``route``.

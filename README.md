@@ -69,9 +69,6 @@ Closed:
   (`make -f flow/Makefile grt`), with the SRAMs on the register tree, hold
   repaired corner by corner for the divided clocks and the output registers
   at their pads.
-- `make signoff`, which builds the chip to GDS, runs the whole sign-off and
-  the project's checks (scan shift simulation, four-state reset simulation,
-  utilization, clock trunks, electromigration), each with a self-test.
 
 Open:
 
@@ -84,8 +81,11 @@ Open:
   come, and so are the project checks on the routed chip, the gate-level runs
   on the final netlist and the power and drop figures. `flow/finish.py` (fill
   in tiles and the kit's seal ring) has been run on a globally routed test
-  GDS only.
-- Setup after the tree misses by up to 0.72 ns at global route, mostly on
+  GDS only. `make signoff` (the flow to GDS, the whole sign-off, then the
+  project's checks with their self-tests: scan shift simulation, four-state
+  reset simulation, utilization, clock trunks, electromigration) is written
+  but has not yet run through.
+- Setup after the tree misses by up to 0.87 ns at global route, mostly on
   refit's `step_word`, the store's stream registers and the peak tracker, and
   fast hold by 0.03 ns on two endpoints. The clk tree spreads its registers
   over about 1.7 ns at the slow corner, the gated subtrees arriving last.
