@@ -92,6 +92,14 @@ tracks alone do not give the shorter route that a third of the time would
 mean. Where the Metal2 shorts gather was not read, since the router writes
 its marker file only every fifth iteration.
 
+A count of signal pins in 20 um bins of the globally routed database gives a
+median of 53 pins a bin, 94 at the 95th percentile and 147 at most, and the
+densest bins hold cells over 80 to 130% of their area (cells counted in the
+bin of their origin). The placer's target density of 0.70, with the tree,
+hold and repair buffers added since, packs some regions far tighter than
+the L's 53%, which is a likely cause of the remaining Metal2 shorts. It was
+not confirmed against the router's markers.
+
 Not checked
 -----------
 
