@@ -82,7 +82,7 @@
       "resets": "+test=resets",
       "registers": "+test=registers",
       "bist": "+test=bist",
-      "bist_stuck": "+test=bist_stuck +sram_stuck=u_strip_6.u_sram +sram_stuck_addr=77 +sram_stuck_bit=13 +sram_stuck_value=1 +stuck_fail_bit=6 +sram_alias=u_scratch_ram.u_sram +sram_alias_addr=9 +sram_alias_to=40 +alias_fail_bit=12"
+      "bist_stuck": "+test=bist_stuck +sram_stuck=u_strip_6.u_sram,u_coef_ram.u_sram +sram_stuck_addr=77 +sram_stuck_bit=13 +sram_stuck_value=1 +stuck_fail_bits=6,10 +sram_alias=u_scratch_ram.u_sram +sram_alias_addr=9 +sram_alias_to=40 +alias_fail_bit=12"
     }
   },
   "spec": "doc/specification.rst",

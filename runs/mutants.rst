@@ -25,8 +25,62 @@ column falls on an odd pixel and a band's copy waits for the previous band.
      - 16 of 20
      - 14
 
-The all-modules bar is not met. Each remaining survivor was rebuilt and
-studied, and none changes what the pads show within the specification:
+The all-modules bar was still missed by two.
+
+Second pass
+-----------
+
+``signoff run signoff/strait_brf.toml --only mutants -j 4`` on the RTL of commit
+cb180c8, with the bench changes below, caught 26 of 30 and 16 of 20. The draw
+is the same, and two of the six survivors had a test at the pads.
+
+Mutant 22 leaves ``check_data`` of strip 5's collar without its reset. With the
+clock running it loads 0 on the reset synchronizer's edges, but in
+``test_mode`` the reset comes straight from the pad. If the clock is stopped
+while the collar compares read data, the stale strobe survives the reset, and
+the first edge after it compares the cleared read register and sets a fail
+bit. Run ``bist`` now stops the clock in the last element of a 14N test,
+resets the chip in ``test_mode``, gives four capture edges and reads the
+registers back at their reset values::
+
+  ERROR at 302381.2 ns: BIST_FAIL after a reset in test_mode during BIST reads 0x0020, expected 0x0000
+
+Mutant 28 inverts ``addr[5]`` of the coefficient SRAM at the macro pin. Every
+functional access is permuted alike and the BIST port is untouched, so
+imaging and BIST alone cannot see it. Run ``bist_stuck`` now plants its stuck
+cell (word 77, bit 13 at 1) in the coefficient SRAM as well as in strip 6, and
+expects ``BIST_FAIL`` bits 6, 10 and 12 from both tests. It then writes
+coefficient words 76 to 78 over SPI. Coefficient word ``w`` is word ``w`` of
+the macro, so word 77 must read back with bit 13 set and its neighbours as
+written::
+
+  ERROR at 132220.0 ns: coefficient word 77 (band 38, smile) reads de3794937a089c8c, written, with the stuck bit, de3794937a08bc8c
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - First run
+     - First pass
+     - Second pass
+     - Bar
+   * - all modules
+     - 21 of 30
+     - 24 of 30
+     - 26 of 30
+     - 26
+   * - control logic
+     - 15 of 20
+     - 16 of 20
+     - 16 of 20
+     - 14
+
+The runs stay at 11. Run ``bist`` grows from 558 to 638 us of simulated time
+and ``bist_stuck`` from 78 to 133 us, about 0.2 s of wall time at the bench's
+usual speed. ``--only lock,design,bench`` passes with every run.
+
+The remaining survivors were rebuilt and studied, and none changes what the
+pads show within the specification:
 
 .. list-table::
    :header-rows: 1
@@ -36,27 +90,27 @@ studied, and none changes what the pads show within the specification:
      - Why no test sees it
    * - 1
      - ``columns_frame[10]`` stuck at 1 in the scheduler
-     - Differs only 1024 frames after the column set was sampled, and that
+     - Differs only when a band completes 1024 frames after the column set
+       was sampled, long after the column task has run or expired, so its
        result can never be committed.
    * - 2
      - warp ``fetch_index[1]`` inverted
      - The four coefficient words are read in the order 2, 1, 0, 3 with the
-       same addresses, load targets and ready cycle.
+       same addresses, load targets and ready cycle, while every other
+       request on the port waits.
    * - 3
      - one Booth term of the imaginary product tree lost
-     - Needs a multiplier operand of -24577 or less; twiddles stay within
+     - Needs a multiplier operand of -24577 or less, but twiddles stay within
        ±16384 and stored spectra within ±23170.
    * - 10
      - stream 2 ``fetching`` inverted
-     - The stream still fetches half a word a cycle and reads a few words
-       past the line end; only correlator strip cycles change.
-   * - 22
-     - a collar's ``check_data`` loses its reset
-     - It loads 0 on the clock edges of the reset synchronizer, so it differs
-       only in ``test_mode`` with the clock stopped.
-   * - 28
-     - coefficient SRAM ``addr[5]`` inverted at the macro pin
-     - Every functional access is permuted alike, and BIST has its own
-       address pins. The tool's set-aside analysis did not finish.
+     - The stream still fetches half a word a cycle. It primes two cycles
+       later and reads a few words past the line end, which only takes
+       correlator strip cycles. Run ``workload`` passes on it with
+       ``drain_cycles`` 1,407 instead of 1,405, and the specification gives
+       no latency closer than its 2,100-cycle limit.
 
-The row ``strait_brf:mutants:all`` in signoff/pending holds this miss.
+With the all-modules bar met, the row ``strait_brf:mutants:all`` in
+signoff/pending fails the check as stale ("nothing fails under the pending
+row") until it is removed. Coverage and the netlist simulations were not run
+again with these bench changes.

@@ -109,9 +109,16 @@ module strait_brf_tb;
   `include "strait_brf_tb_scoreboard.svh"
 
   // clocks
+  // Clearing clock_running holds clk low from its next falling edge on, as a
+  // tester stops the clock, and the edges keep their grid when it resumes.
+  bit clock_running = 1;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #((test_mode ? SHIFT_PERIOD : period_ns) / 2.0) clk = ~clk;
+    forever begin
+      #((test_mode ? SHIFT_PERIOD : period_ns) / 2.0);
+      if (clock_running || clk) clk = ~clk;
+    end
   end
 
   // The sensor clock runs 2.35 ns off the core clock's grid, so its edges

@@ -431,6 +431,42 @@ task automatic run_march(logic [15:0] ctrl, logic [15:0] fail_bits, string name)
   spi_expect(REG_STATUS, 16'h0000, {name, " STATUS after clearing"});
 endtask
 
+// A tester may stop the clock and reset the chip in test_mode while a March
+// test runs. Cycle 3456 of the 14N test lies in its last element (cycles 3328
+// to 3583), where every collar compares read data. A few edges in test_mode
+// follow the reset, as a capture would, and every register must then read its
+// reset value.
+task automatic march_cut_in_test_mode();
+  realtime started;
+  spi_write(REG_CTRL, RX_RESET | PIPE_RESET);
+  spi_write(REG_CTRL, RX_RESET | PIPE_RESET | BIST_START);
+  started = spi_edge_ns;
+  spi_expect(REG_STATUS, BIST_RUNNING, "STATUS while the 14N test runs");
+  while ($realtime < started + 3456 * period_ns) @(posedge clk);
+  clock_running = 0;
+  wait (clk == 1'b0);
+  #(period_ns);
+
+  test_mode = 1;
+  #(20.0);
+  rst_n = 0;
+  #(100.0);
+  rst_n = 1;
+  #(20.0);
+  clock_running = 1;
+  repeat (4) @(posedge clk);
+  #(5.0);
+  test_mode = 0;
+  repeat (8) @(posedge clk);
+
+  spi_expect(REG_STATUS, 16'h0000, "STATUS after a reset in test_mode during BIST");
+  spi_expect(REG_BIST_FAIL, 16'h0000, "BIST_FAIL after a reset in test_mode during BIST");
+  spi_expect(REG_CTRL, RX_RESET | PIPE_RESET, "CTRL after a reset in test_mode during BIST");
+  spi_expect(REG_LINE_LENGTH, 16'd1024, "LINE_LENGTH after a reset in test_mode during BIST");
+  spi_expect(REG_FRAME_COUNT, 16'h0000, "FRAME_COUNT after a reset in test_mode during BIST");
+  spi_expect(REG_DROP_COUNT, 16'h0000, "DROP_COUNT after a reset in test_mode during BIST");
+endtask
+
 task automatic run_bist();
   int serial;
   watchdog_ns = 1.5e6;
@@ -455,6 +491,9 @@ task automatic run_bist();
   spi_expect(REG_STATUS, BIST_REFUSED, "STATUS after a BIST start with pipe_reset alone");
   spi_write(REG_STATUS, BIST_REFUSED);
 
+  march_cut_in_test_mode();
+  program_case();
+
   // both tests pass, then coefficients are loaded again for imaging
   run_march(RX_RESET | PIPE_RESET, 16'h0000, "14N March");
   run_march(RX_RESET | PIPE_RESET | BIST_MARCH_X, 16'h0000, "March X");
@@ -466,18 +505,69 @@ task automatic run_bist();
   wait_frames(4);
 endtask
 
-// A stuck cell and an address decoder fault, each in its own SRAM, must both
+// bits of BIST_FAIL from a list such as "6,10"
+function automatic logic [15:0] fail_mask(string list);
+  logic [15:0] mask;
+  int start;
+  mask = '0;
+  start = 0;
+  for (int i = 0; i <= list.len(); i++) begin
+    if (i == list.len() || list[i] == ",") begin
+      if (i > start) mask[list.substr(start, i - 1).atoi()] = 1'b1;
+      start = i + 1;
+    end
+  end
+  return mask;
+endfunction
+
+// The coefficient SRAM's stuck cell must show in its own word over SPI, and
+// the words on either side must read back as written, so the coefficient
+// address reaches the macro's word address unchanged.
+task automatic check_coefficient_stuck_cell(logic [15:0] stuck_bits);
+  localparam int COEF_FAIL_BIT = 10;
+  int address;
+  int bit_index;
+  int value;
+  logic [63:0] words [$];
+  logic [63:0] expected;
+  if (!stuck_bits[COEF_FAIL_BIT]) fail("the run plants no stuck cell in the coefficient SRAM");
+  if (!$value$plusargs("sram_stuck_addr=%d", address)) fail("the run names no +sram_stuck_addr");
+  if (!$value$plusargs("sram_stuck_bit=%d", bit_index)) fail("the run names no +sram_stuck_bit");
+  if (!$value$plusargs("sram_stuck_value=%d", value)) fail("the run names no +sram_stuck_value");
+  if (address < 1 || address > 254 || bit_index < 0 || bit_index > 63) begin
+    fail($sformatf("stuck cell at word %0d bit %0d lies outside the coefficient words checked", address, bit_index));
+    return;
+  end
+
+  for (int i = 0; i < 3; i++) begin
+    words.push_back({$urandom, $urandom});
+    words[i][bit_index] = !value[0];
+  end
+  write_coefficients(address - 1, words);
+  read_coefficients(address - 1, 3);
+  foreach (words[i]) begin
+    expected = words[i];
+    if (i == 1) expected[bit_index] = value[0];
+    compare_word(address - 1 + i, expected, i == 1 ? "written, with the stuck bit," : "written");
+  end
+  coef_read.delete();
+endtask
+
+// Stuck cells and an address decoder fault, each in its own SRAM, must all
 // be reported by either test.
 task automatic run_bist_stuck();
-  int stuck_bit;
+  string stuck_list;
   int alias_bit;
+  logic [15:0] stuck_bits;
   logic [15:0] fail_bits;
   watchdog_ns = 0.5e6;
-  if (!$value$plusargs("stuck_fail_bit=%d", stuck_bit)) fail("the run names no +stuck_fail_bit");
+  if (!$value$plusargs("stuck_fail_bits=%s", stuck_list)) fail("the run names no +stuck_fail_bits");
   if (!$value$plusargs("alias_fail_bit=%d", alias_bit)) fail("the run names no +alias_fail_bit");
-  fail_bits = 16'((1 << stuck_bit) | (1 << alias_bit));
+  stuck_bits = fail_mask(stuck_list);
+  fail_bits = stuck_bits | 16'(1 << alias_bit);
   pulse_reset(200.0);
   #(20.0);
   run_march(RX_RESET | PIPE_RESET, fail_bits, "14N March");
   run_march(RX_RESET | PIPE_RESET | BIST_MARCH_X, fail_bits, "March X");
+  check_coefficient_stuck_cell(stuck_bits);
 endtask

@@ -26,6 +26,7 @@ module sram_1p_bist_model #(
 
   // A stuck cell is planted by +sram_stuck=PATH, where PATH is the macro
   // instance or the end of its path, with +sram_stuck_addr, _bit and _value.
+  // PATH may list several macros, separated by commas, which all get the cell.
   bit stuck = 0;
   int stuck_addr = 0;
   int stuck_bit = 0;
@@ -61,6 +62,18 @@ module sram_1p_bist_model #(
     return full[start-1] == "." && full.substr(start, full.len() - 1) == wanted;
   endfunction
 
+  function automatic bit listed(string wanted, string full);
+    int start;
+    start = 0;
+    for (int i = 0; i <= wanted.len(); i++) begin
+      if (i == wanted.len() || wanted[i] == ",") begin
+        if (i > start && names_this(wanted.substr(start, i - 1), full)) return 1;
+        start = i + 1;
+      end
+    end
+    return 0;
+  endfunction
+
   string wanted;
   string path;
 
@@ -68,7 +81,7 @@ module sram_1p_bist_model #(
   initial begin
     path = $sformatf("%m");
     path = path.substr(0, path.len() - 8);
-    if ($value$plusargs("sram_stuck=%s", wanted) && names_this(wanted, path)) begin
+    if ($value$plusargs("sram_stuck=%s", wanted) && listed(wanted, path)) begin
       stuck = 1;
       void'($value$plusargs("sram_stuck_addr=%d", stuck_addr));
       void'($value$plusargs("sram_stuck_bit=%d", stuck_bit));

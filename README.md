@@ -27,7 +27,7 @@ Figures come from the runs named, on the RTL of the commit given under Status.
 | Bench runs | all pass | 16 of 16 items | `make bench` |
 | Bench runs on gates (synthesis netlist and stitched placed netlist) | all pass | 22 of 22 | `signoff --only gatesim` on the placed database, not on the routed one |
 | Line and branch coverage | at least 90% | 97.6% and 96.3% | `make coverage` (in CI) |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 24 of 30 / 16 of 20 | `make mutants`, runs/mutants.rst |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 16 of 20 | `make mutants`, runs/mutants.rst (second pass) |
 | Cell instances | about 31,000 | 62,672 logic cells without the 69,095 ABC buffers (8,460 flops, 35 clock gates) | synthesis of runs/place-7.rst; runs/synth-1.rst |
 | Utilization of the L | 53% at RTL freeze | 53.06% | runs/place-7.rst, runs/route-1.rst |
 | Scan chains | 8 of equal length, shift through every chain | 8 of 1,057 or 1,058 flops, shift simulation passes on the stitched netlist | runs/route-1.rst |
@@ -89,9 +89,6 @@ Open:
   refit's `step_word`, the store's stream registers and the peak tracker, and
   fast hold by 0.03 ns on two endpoints. The clk tree spreads its registers
   over about 1.7 ns at the slow corner, the gated subtrees arriving last.
-- The mutant bar over all modules: 24 of 30 caught against 26. The six
-  survivors change nothing seen at the pads (runs/mutants.rst); the row
-  stands in signoff/pending.
 - The cell count is about twice the plan's 31,000. The correlator alone is
   about 30,000 cells (complex multiplier, butterfly buffer, cross-power).
 - The parabola peak reads about half of a fractional shift on a whitened
