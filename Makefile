@@ -61,8 +61,9 @@ chip:
 signoff: chip
 	$(MAKE) -k signoff-run project-checks
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 signoff-run:
-	$(SIGNOFF) -j $(JOBS) --out $(SIGNOFF_OUT)
+	$(SIGNOFF) -j $(JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # project checks on the final netlist and database
 project-checks: scan-sim reset-sim utilization clock-trunks em

@@ -74,6 +74,8 @@ SCAN_RESULTS := $(WORK)/results/ihp-sg13g2/strait_brf/scan
 SCAN_REPORTS := $(WORK)/reports/ihp-sg13g2/strait_brf/scan
 SCAN_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/chip.mk \
   WORK_HOME=$(WORK) FLOW_VARIANT=scan FLOORPLAN_DIR=$(SCAN_FLOORPLAN) $(FLOW_ARGS)
+ROUTE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/detail_route.mk \
+  WORK_HOME=$(WORK) FLOW_VARIANT=scan FLOORPLAN_DIR=$(SCAN_FLOORPLAN) $(FLOW_ARGS)
 CHIP_CONFIG = flow/config.mk flow/chip.mk
 CTS_CONFIG = $(CHIP_CONFIG) flow/cts.mk
 ROUTE_CONFIG = $(CTS_CONFIG) flow/route.mk
@@ -94,7 +96,7 @@ grt: cts
 	  $(SCAN_RESULTS)/4_cts.odb --out $(SCAN_RESULTS)/5_1_grt.odb -- $(MAKE) -f flow/Makefile run-grt
 
 route: grt
-	$(STAGE) route --in $(ROUTE_CONFIG) flow/route_fill.tcl $(SCAN_RESULTS)/5_1_grt.odb \
+	$(STAGE) route --in $(ROUTE_CONFIG) flow/detail_route.mk flow/route_fill.tcl $(SCAN_RESULTS)/5_1_grt.odb \
 	  --out $(SCAN_RESULTS)/5_route.odb -- $(MAKE) -f flow/Makefile run-route
 
 final: route
@@ -134,7 +136,7 @@ run-grt:
 	  BRF_STAGE=5_1_grt CORNERS=fast
 
 run-route:
-	$(SCAN_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 run-final:
 	$(SCAN_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
@@ -142,3 +144,11 @@ run-final:
 
 run-gds:
 	$(PYTHON_EXE) $(ROOT)/flow/finish.py $(SCAN_RESULTS)/6_final.gds $(SCAN_RESULTS)/strait_brf.gds
+
+# picture of the routed chip, committed as runs/routed.png
+.PHONY: routed-picture
+routed-picture: final
+	$(SCAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/routed_picture.tcl RUN_LOG_NAME_STEM=brf_routed_picture \
+	  BRF_IMAGE=$(SCAN_REPORTS)/routed.png
+	SOURCE=$(SCAN_REPORTS)/routed.png TARGET=$(ROOT)/runs/routed.png QT_QPA_PLATFORM=offscreen \
+	  klayout -zz -r $(ROOT)/flow/picture.py
