@@ -96,7 +96,8 @@ grt: cts
 	  $(SCAN_RESULTS)/4_cts.odb --out $(SCAN_RESULTS)/5_1_grt.odb -- $(MAKE) -f flow/Makefile run-grt
 
 route: grt
-	$(STAGE) route --in $(ROUTE_CONFIG) flow/detail_route.mk flow/route_fill.tcl $(SCAN_RESULTS)/5_1_grt.odb \
+	$(STAGE) route --in $(ROUTE_CONFIG) flow/detail_route.mk flow/route_fill.tcl flow/route_save.tcl \
+	  flow/route_antennas.tcl $(SCAN_RESULTS)/5_1_grt.odb \
 	  --out $(SCAN_RESULTS)/5_route.odb -- $(MAKE) -f flow/Makefile run-route
 
 final: route
@@ -136,7 +137,9 @@ run-grt:
 	  BRF_STAGE=5_1_grt CORNERS=fast
 
 run-route:
-	$(ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ROUTE_ORFS) do-5_2_route
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/route_antennas.tcl RUN_LOG_NAME_STEM=5_2_route_antennas
+	$(ROUTE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 run-final:
 	$(SCAN_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

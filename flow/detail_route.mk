@@ -2,11 +2,16 @@
 # earlier stage)
 include $(dir $(lastword $(MAKEFILE_LIST)))chip.mk
 
-# The router runs a fixed number of iterations a pass and writes its markers
-# after each, so that a pass that does not converge still leaves a routed
-# database and a marker file to read. A further pass (flow/route_more.tcl)
-# continues from the routed database.
+# The router writes its markers after each iteration. Route-3 came from
+# 79,694 violations to 74 in eleven iterations.
 export DETAILED_ROUTE_ARGS = -droute_end_iter $(BRF_DRT_ITERATIONS) -drc_report_iter_step 1 -verbose 1
 export BRF_DRT_ITERATIONS ?= 12
-# one antenna repair and reroute after the pass; more are left to later passes
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+
+# the route runs alone on the machine, with the thread count pinned
+export NUM_CORES = 14
+
+# Antenna repair after routing needs the filler cells out of the rows, since
+# the diodes are legalized by the detailed placer (DPL-0036 in run route-3).
+# flow/route_antennas.tcl does it in a session of its own.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(BRF_ROOT)/flow/route_save.tcl
