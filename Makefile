@@ -5,7 +5,7 @@ STAGE = $(PYTHON) scripts/stage.py
 PLACED = build/flow/results/ihp-sg13g2/strait_brf/base/3_place.odb
 
 .PHONY: all test cases model-test unit bench coverage mutants function synth floorplan place check-place congestion early \
-	chip signoff signoff-run project-checks scan-sim reset-sim utilization clock-trunks em clean
+	chip signoff signoff-run project-checks scan-sim reset-sim utilization clock-trunks em signal-layers clean
 
 all: place
 
@@ -66,7 +66,7 @@ signoff-run:
 	$(SIGNOFF) -j $(JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # project checks on the final netlist and database
-project-checks: scan-sim reset-sim utilization clock-trunks em
+project-checks: scan-sim reset-sim utilization clock-trunks em signal-layers
 
 scan-sim:
 	$(PYTHON) scripts/scan_shift_sim.py --self-test --netlist $(CHIP)/6_final.v --chains $(CHIP)/chains.txt \
@@ -85,6 +85,11 @@ utilization:
 clock-trunks:
 	openroad -python -no_init -exit scripts/check_clock_trunks.py $(CHIP)/6_final.odb --self-test
 	openroad -python -no_init -exit scripts/check_clock_trunks.py $(CHIP)/6_final.odb
+
+# stands in for the sign-off's top-layer item, which counts the ports' bond pads
+signal-layers:
+	openroad -python -no_init -exit scripts/check_signal_layers.py $(CHIP)/6_final.odb --self-test
+	openroad -python -no_init -exit scripts/check_signal_layers.py $(CHIP)/6_final.odb
 
 em: signoff-run
 	openroad -python -no_init -exit scripts/check_em.py $(SIGNOFF_OUT)/ir --odb $(CHIP)/6_final.odb --self-test

@@ -113,8 +113,9 @@ def fill(region, pitch, shapes):
         tile.shapes(scratch.layer(*spec)).insert(db.DBox(*box))
     footprint = db.Box(0, 0, um(pitch[0]), um(pitch[1]))
     remaining = db.Region()
+    # a fixed origin keeps the tiles on the pitch's lattice, and so on the 5 nm grid
     holder.fill_region(region, tile.cell_index(), footprint, db.Vector(footprint.width(), 0),
-                       db.Vector(0, footprint.height()), None, remaining, db.Vector(0, 0), None)
+                       db.Vector(0, footprint.height()), db.Point(0, 0), remaining, db.Vector(0, 0), None)
     return remaining
 
 

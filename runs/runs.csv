@@ -20,3 +20,5 @@ route-1d,detailed route,,,,,54743,,,"stopped after three iterations (109,436 the
 route-2a,global route on tracks at the site pitch,,,,,,,,"layer adjustment 0.3: overflow through five rounds of 30 extra iterations, clock NDRs dropped; stopped"
 route-2b,global route on tracks at the site pitch,-0.866,-13.147,-0.033,0,,,,"floorplan's adjustments; demand 678,276 edges against 777,205; 53 rebuffer cells unstrung"
 route-2c,detailed route,,,,,79694,,,"stopped at the end of the session after the first iteration (route-1: 109,436); Metal2 shorts 36,763"
+route-3,detailed route,,,,,74,,,"twelve iterations, 79,694 to 74 (the fourth took 41,942 to 3,722); flow's antenna repair then stopped at DPL-0036 with the fillers in the rows, database lost"
+route-3b,detailed route,,,,,74,,,"same counts at 14 threads, 73.5 min; 163 antenna nets; repair in a session of its own (313 diodes) and incremental route crashed in write-back (signal 11); routed database without that repair taken to GDS"

@@ -41,7 +41,9 @@ def tcl(design, command):
 def root_net(block, root):
     inst = block.findInst(root)
     if inst is not None:
-        outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet()]
+        # the pad's own pad pin is an inout on the bond pad's net
+        outputs = [iterm for iterm in inst.getITerms()
+                   if iterm.getIoType() == "OUTPUT" and iterm.getNet()]
         if len(outputs) != 1:
             raise CheckError(f"{root} has {len(outputs)} connected outputs")
         return outputs[0].getNet()
