@@ -8,7 +8,7 @@ sends 64 bands out. A correlator measures keystone and smile from the image
 and a refit stage updates the polynomials. The core clock is 133.33 MHz; the
 chip has 13 SRAMs and 82 pads on an L-shaped core.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports, registers and pads in [doc/interface.rst](doc/interface.rst), the
@@ -25,30 +25,33 @@ Figures come from the runs named, on the RTL of the commit given under Status.
 | Drain (last input pixel to last binned pixel, at the pads) | at most 2,100 cycles | 1,405 | bench `workload`, `FIGURE drain_cycles` |
 | Bands refit in a frame | at least 26 | 26 | bench `workload`, `FIGURE refit_bands` |
 | Bench runs | all pass | 16 of 16 items | `make bench` |
-| Bench runs on gates (synthesis netlist and stitched placed netlist) | all pass | 22 of 22 | `signoff --only gatesim` on the placed database, not on the routed one |
+| Bench runs on gates (synthesis and final netlists) | all pass | 22 of 22 | run signoff-1 (`gatesim`) |
 | Line and branch coverage | at least 90% | 97.6% and 96.3% | `make coverage` (in CI) |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 16 of 20 | `make mutants`, runs/mutants.rst (second pass) |
-| Cell instances | about 31,000 | 62,672 logic cells without the 69,095 ABC buffers (8,460 flops, 35 clock gates) | synthesis of runs/place-7.rst; runs/synth-1.rst |
-| Utilization of the L | 53% at RTL freeze | 53.06% | runs/place-7.rst, runs/route-1.rst |
-| Scan chains | 8 of equal length, shift through every chain | 8 of 1,057 or 1,058 flops, shift simulation passes on the stitched netlist | runs/route-1.rst |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 16 of 20 | runs/mutants.rst (second pass), run signoff-1 |
+| Cell instances | about 31,000 (sign-off's bar 1.5 times) | 62,562 logic cells without the ABC buffers, 131,738 with them (8,460 flops) | run signoff-1 (`size` passes) |
+| Utilization of the L | 53% at RTL freeze | 53.06% at freeze, 53.46% after stitching | runs/place-7.rst, run signoff-1 (`make utilization`) |
+| Scan chains | 8 of equal length, shift through every chain | 8 of 1,057 or 1,058 flops, shift simulation passes on the final netlist | runs/route-1.rst, run signoff-1 (`make scan-sim`) |
 | clk setup after the tree, slow corner, 5% OCV, 225 ps | no negative slack | -0.620 ns (36 endpoints) at the tree, -0.866 ns (72) at global route | runs/route-1.rst, runs/route-2.rst |
 | Hold after the tree, fast corner | no negative slack | -0.033 ns (2 endpoints) at global route | runs/route-2.rst |
 | Output registers beside their pads (DR-8) | beside the pad | 55 to 76 um from the pad pin, two at 111 and 171 um; `out_clk` 68 um | runs/route-1.rst |
 | Global-route overflow | none | 0 | runs/route-2.rst |
-| Setup and hold after routing, every mode and corner | no negative slack | not run yet | |
-| Static IR drop per rail | at most 1.6% | not run yet | |
-| Supply current density | at most 35% of DCCURRENTDENSITY | not run yet (script ready) | |
-| DRC, LVS, antennas | clean | not run yet | |
+| Detailed-route violations | none | 74 router markers; 24 + 4 spacing, 19 shorts and 9 net shorts at sign-off | runs/route-3.rst, run signoff-1 |
+| Setup after routing, `func` slow / typical / fast | no negative slack | -4.893 / -1.699 / -0.0002 ns; core paths alone -2.293 ns (764 endpoints) at slow, none at typical and fast | run signoff-1 |
+| Hold after routing, fast corner, every mode | no negative slack | -0.004 ns (1 endpoint) | run signoff-1 |
+| Power on the workload's busy window | | 174.8 mW (73.6 mW in the pads) | run signoff-1 |
+| Static IR drop per rail | at most 1.6% | 1.37% (16.4 mV) | run signoff-1 |
+| Supply current density | at most 35% of DCCURRENTDENSITY | 16 cell supply pins on Metal1 over it, up to 121% of that bar | run signoff-1 (`make em`) |
+| DRC, LVS, antennas | clean | DRC: routing markers, fill off the 5 nm grid (fixed, run signoff-1b) and Metal2 density; LVS: 6 shorts; 163 antenna nets | runs/signoff-1.rst |
 
 
 ## Status
 
 The chip is not signed off. The RTL is frozen (see the specification), with
-the outline of the table in its Floorplan section. Flow figures come from
-runs route-1 and route-2 (route-2 on the flow of commit 93a5893, with the RTL
-and constraints of commit 19810e5, whose CI dry run passed); the bench,
-coverage and mutant figures were taken again on commit a568c90 with the same
-RTL. runs/runs.csv lists every flow run.
+the outline of the table in its Floorplan section. The routed chip's figures
+come from runs route-3b and signoff-1, the whole sign-off run on the flow of
+commit ef858fd, whose misses stand in signoff/pending; the earlier flow
+figures from runs route-1 and route-2. The bench, coverage and mutant figures
+come from run signoff-1 on the frozen RTL. runs/runs.csv lists every flow run.
 
 Closed:
 
@@ -69,26 +72,40 @@ Closed:
   (`make -f flow/Makefile grt`), with the SRAMs on the register tree, hold
   repaired corner by corner for the divided clocks and the output registers
   at their pads.
+- Detailed routing to 74 router markers in twelve iterations, fill, seal ring
+  and GDS (`make chip`), and the whole sign-off run with the project's checks
+  (`make signoff`), run once through (runs/route-3.rst, runs/signoff-1.rst).
+  The bench passes on the final netlist, and the scan shift simulation, the
+  four-state reset simulation, the utilization check and the signal-layer
+  check pass on the routed chip. Power, static drop, equivalence, crossings
+  and the constraint checks pass.
 
 Open:
 
-- Detailed routing has not finished. Run route-1 was stopped with 54,743
-  violations after three iterations, nearly all on Metal2, where the
-  platform's tracks miss the cells' pin grid. Run route-2 routes on tracks at
-  the site pitch and reaches global route with no overflow, but its detailed
-  route did not finish within the session (runs/route-2.rst). So fill, seal
-  ring, GDS and the whole sign-off run in every mode and corner are still to
-  come, and so are the project checks on the routed chip, the gate-level runs
-  on the final netlist and the power and drop figures. `flow/finish.py` (fill
-  in tiles and the kit's seal ring) has been run on a globally routed test
-  GDS only. `make signoff` (the flow to GDS, the whole sign-off, then the
-  project's checks with their self-tests: scan shift simulation, four-state
-  reset simulation, utilization, clock trunks, electromigration) is written
-  but has not yet run through.
-- Setup after the tree misses by up to 0.87 ns at global route, mostly on
-  refit's `step_word`, the store's stream registers and the peak tracker, and
-  fast hold by 0.03 ns on two endpoints. The clk tree spreads its registers
-  over about 1.7 ns at the slow corner, the gated subtrees arriving last.
+- Timing after routing. At the slow corner 764 core paths miss by up to
+  2.29 ns (warp to lane 1, the store's stream registers, the peak tracker),
+  about 1.4 ns worse than at global route, and no repair has run on the routed
+  database. Chain heads' scan inputs from `sens_pix` carry hold delay cells
+  and miss the sensor inputs' 7.5 ns bound in `func` and `bist` at every
+  corner. Shift mode misses on `rst_n` paths (setup -1.32 ns, recovery
+  -0.39 ns) and `spi_miso`; hold misses by 4 ps on one SRAM data pin.
+- Electrical limits after routing: up to 322 pins over the slew limit and 117
+  over the capacitance limit at the slow corner, and six gated-clock roots
+  over the fanout of 8. The out_clk register's clock slew is 356 ps (150).
+- 74 router markers and 9 net shorts are left, and 163 nets break the antenna
+  rule. Antenna repair after routing is out of the route stage: the stock
+  repair stops at DPL-0036 with the fillers in the rows, and the incremental
+  route after a repair in its own session crashed twice in the router's
+  write-back (runs/route-3.rst).
+- Metal2 density (30.9% against 35%, and seven 800 um windows under 25%).
+  The fill off the 5 nm grid is fixed in flow/finish.py; run signoff-1b
+  checks the new GDS.
+- The clock trunks from the pads are at minimum width (the double-width rule
+  covers only the trees' own nets), and 16 cell supply pins on Metal1 carry
+  more than 35% of DCCURRENTDENSITY at the workload's peak.
+- `routing:top_layer` counts the ports' bond-pad pins on TopMetal2 as nets
+  above Metal5; the row starts with 'tool:', and `make signal-layers` stands
+  in and passes.
 - The cell count is about twice the plan's 31,000. The correlator alone is
   about 30,000 cells (complex multiplier, butterfly buffer, cross-power).
 - The parabola peak reads about half of a fractional shift on a whitened
@@ -123,4 +140,6 @@ database and the floorplan check.
 | `make early` | `signoff run --early` on the placed database |
 | `make check-place` | the floorplan and scan check on the placed database |
 | `make chip` | the stitched chip through clock tree, routing, fill and seal ring to GDS |
-| `make signoff` | `make chip`, then the whole sign-off run and the project's checks |
+| `make signoff` | `make chip`, then the whole sign-off run and the project's checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make project-checks` | on the routed chip, each with its self-test: `scan-sim`, `reset-sim`, `utilization`, `clock-trunks`, `em`, `signal-layers` |
+| `make -f flow/Makefile routed-picture` | runs/routed.png from the final database |
