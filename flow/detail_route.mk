@@ -10,9 +10,8 @@ export BRF_DRT_ITERATIONS ?= 12
 # the route runs alone on the machine, with the thread count pinned
 export NUM_CORES = 14
 
-# Antenna repair after routing stays out of this stage. The stock repair
-# stopped at DPL-0036, since the filler cells leave the diodes no room (run
-# route-3), and the router crashed writing back its incremental pass after the
-# repair in a session of its own (run route-3b).
+# The stock antenna repair after routing would stop at DPL-0036 with the
+# fillers in the rows (run route-3): flow/route_antennas.tcl and
+# flow/route_repair.tcl do it in sessions of their own.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL = $(BRF_ROOT)/flow/route_save.tcl
