@@ -97,7 +97,7 @@ grt: cts
 
 route: grt
 	$(STAGE) route --in $(ROUTE_CONFIG) flow/detail_route.mk flow/route_fill.tcl flow/route_save.tcl \
-	  flow/route_antennas.tcl flow/route_repair.tcl $(SCAN_RESULTS)/5_1_grt.odb \
+	  $(SCAN_RESULTS)/5_1_grt.odb \
 	  --out $(SCAN_RESULTS)/5_route.odb -- $(MAKE) -f flow/Makefile run-route
 
 final: route
@@ -136,12 +136,11 @@ run-grt:
 	$(SCAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/cts_report.tcl RUN_LOG_NAME_STEM=brf_5_1_grt_report_fast \
 	  BRF_STAGE=5_1_grt CORNERS=fast
 
-# antenna repair and the incremental route after it in sessions of their own
+# No antenna repair after routing yet. Its incremental detailed route crashed
+# in the router's write-back (signal 11, runs route-3b and route-4a), and with
+# the clock nets' non-default rule cleared it left 110 clock nets open (route-4b).
 run-route:
-	$(ROUTE_ORFS) do-5_2_route
-	$(ROUTE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/route_antennas.tcl RUN_LOG_NAME_STEM=5_2_route_antennas
-	$(ROUTE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair
-	$(ROUTE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 run-final:
 	$(SCAN_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

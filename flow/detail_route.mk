@@ -10,8 +10,10 @@ export BRF_DRT_ITERATIONS ?= 12
 # the route runs alone on the machine, with the thread count pinned
 export NUM_CORES = 14
 
-# The stock antenna repair after routing would stop at DPL-0036 with the
-# fillers in the rows (run route-3): flow/route_antennas.tcl and
-# flow/route_repair.tcl do it in sessions of their own.
+# Antenna repair after routing stays out of this stage. The stock repair
+# stopped at DPL-0036, since the filler cells leave the diodes no room (run
+# route-3), the router crashed writing back its incremental pass after the
+# repair in a session of its own (runs route-3b and route-4a), and with the
+# clock nets' rule cleared it left 110 clock nets open (run route-4b).
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL = $(BRF_ROOT)/flow/route_save.tcl
