@@ -22,3 +22,8 @@ route-2b,global route on tracks at the site pitch,-0.866,-13.147,-0.033,0,,,,"fl
 route-2c,detailed route,,,,,79694,,,"stopped at the end of the session after the first iteration (route-1: 109,436); Metal2 shorts 36,763"
 route-3,detailed route,,,,,74,,,"twelve iterations, 79,694 to 74 (the fourth took 41,942 to 3,722); flow's antenna repair then stopped at DPL-0036 with the fillers in the rows, database lost"
 route-3b,detailed route,,,,,74,,,"same counts at 14 threads, 73.5 min; 163 antenna nets; repair in a session of its own (313 diodes) and incremental route crashed in write-back (signal 11); routed database without that repair taken to GDS"
+route-4a,antenna repair and incremental route,,,,,29,,,"fillers out, 313 diodes, fillers back; incremental route reached 29 and crashed in the write-back (signal 11) again in a fresh session"
+route-4b,antenna repair and incremental route,,,,,0,,,"clock nets' non-default rule cleared (467 nets): no crash, 0 router markers after five iterations, 9 antenna nets left"
+signoff-1,whole sign-off on route-3b,-4.893,-341.8,-0.004,,74,1252569,,"SIGNOFF FAIL, 22 checks pass; misses in signoff/pending; core paths -2.293 ns at slow; 840,844 fill shapes off the 5 nm grid"
+signoff-1b,drc on the new GDS,,,,,,,,"fill on the 5 nm grid: off-grid markers gone; M2.b 13, M3.b 4, M2.j, M2Fil.h 7, M3Fil.h 1, M4Fil.h 2 windows"
+signoff-2,whole sign-off on route-4b,-4.929,-339.5,-0.158,,0,,,"stopped after routing found 110 clock nets open; route stage back to route-3b"

@@ -138,9 +138,22 @@ stands in and passes: 79,487 routed nets on Metal5 and below.
 ``drc`` found, besides the routing markers, 840,844 fill shapes off the 5 nm
 grid. The fill routine had placed its tiles from an origin of its own;
 flow/finish.py now gives it the die's origin, and every fill shape of the new
-GDS lies on the grid. Run signoff-1b repeats ``drc`` on that GDS. Metal2
-covers 30.9% of the die against 35% (M2.j), and seven 800 um windows hold
-less than 25% of Metal2 (M2Fil.h), one of Metal3 (M3Fil.h).
+GDS lies on the grid. Metal2 covers 30.9% of the die against 35% (M2.j), and
+seven 800 um windows hold less than 25% of Metal2 (M2Fil.h), one of Metal3
+(M3Fil.h).
+
+Run signoff-1b repeated ``drc`` on the new GDS (19 minutes). The off-grid
+markers are gone. The fill placed from the fixed origin covers less, so
+Metal2 falls to 29.6% of the die and two windows now miss on Metal4:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 9 items passed, 1140 s
+           fail rule/M2.b: 13 ...    fail rule/M3.b: 4 ...
+           fail rule/M2.j: 1 ...     fail rule/M2Fil.h: 7 ...
+           fail rule/M3Fil.h: 1 ...  fail rule/M4Fil.h: 2 ...
+
+signoff/pending holds signoff-1's rows with signoff-1b's DRC items.
 
 Project checks
 --------------

@@ -41,7 +41,7 @@ Figures come from the runs named, on the RTL of the commit given under Status.
 | Power on the workload's busy window | | 174.8 mW (73.6 mW in the pads) | run signoff-1 |
 | Static IR drop per rail | at most 1.6% | 1.37% (16.4 mV) | run signoff-1 |
 | Supply current density | at most 35% of DCCURRENTDENSITY | 16 cell supply pins on Metal1 over it, up to 121% of that bar | run signoff-1 (`make em`) |
-| DRC, LVS, antennas | clean | DRC: routing markers, fill off the 5 nm grid (fixed, run signoff-1b) and Metal2 density; LVS: 6 shorts; 163 antenna nets | runs/signoff-1.rst |
+| DRC, LVS, antennas | clean | DRC: 17 routing markers, Metal2 density 29.6% (35%), ten 800 um windows under 25% on Metal2 to Metal4; LVS: 6 shorts; 163 antenna nets | runs/signoff-1.rst (DRC from run signoff-1b) |
 
 
 ## Status
@@ -49,8 +49,10 @@ Figures come from the runs named, on the RTL of the commit given under Status.
 The chip is not signed off. The RTL is frozen (see the specification), with
 the outline of the table in its Floorplan section. The routed chip's figures
 come from runs route-3b and signoff-1, the whole sign-off run on the flow of
-commit ef858fd, whose misses stand in signoff/pending; the earlier flow
-figures from runs route-1 and route-2. The bench, coverage and mutant figures
+commit ef858fd, with DRC from run signoff-1b on the GDS of commit 95a7ca6;
+their misses stand in signoff/pending. The route stage of commit f870eb8 gives
+the same database as ef858fd. The earlier flow figures come from runs route-1
+and route-2. The bench, coverage and mutant figures
 come from run signoff-1 on the frozen RTL. runs/runs.csv lists every flow run.
 
 Closed:
@@ -96,10 +98,11 @@ Open:
   rule. Antenna repair after routing is out of the route stage: the stock
   repair stops at DPL-0036 with the fillers in the rows, and the incremental
   route after a repair in its own session crashed twice in the router's
-  write-back (runs/route-3.rst).
-- Metal2 density (30.9% against 35%, and seven 800 um windows under 25%).
-  The fill off the 5 nm grid is fixed in flow/finish.py; run signoff-1b
-  checks the new GDS.
+  write-back. With the clock nets' non-default rule cleared it ran to zero
+  markers but left 110 clock nets open (runs/route-3.rst, runs/route-4.rst).
+- Metal density: Metal2 covers 29.6% of the die against 35%, and ten 800 um
+  windows hold under 25% of Metal2, Metal3 or Metal4 (run signoff-1b, after
+  the fill was put on the 5 nm grid).
 - The clock trunks from the pads are at minimum width (the double-width rule
   covers only the trees' own nets), and 16 cell supply pins on Metal1 carry
   more than 35% of DCCURRENTDENSITY at the workload's peak.
