@@ -52,8 +52,8 @@ come from runs route-3b and signoff-1, the whole sign-off run on the flow of
 commit ef858fd, with DRC from run signoff-1b on the GDS of commit 95a7ca6;
 their misses stand in signoff/pending. The route stage of commit f870eb8 gives
 the same database as ef858fd. The earlier flow figures come from runs route-1
-and route-2. The bench, coverage and mutant figures
-come from run signoff-1 on the frozen RTL. runs/runs.csv lists every flow run.
+and route-2. The bench, coverage and mutant figures come from run signoff-1
+on the frozen RTL. runs/runs.csv lists every flow run.
 
 Closed:
 
@@ -66,7 +66,7 @@ Closed:
 - The top-level bench through the pads (11 runs, about 25 s of simulation),
   its power window on the busiest frame of the workload, and the correlator's
   unit bench; both benches match the model bit for bit. Every run also passes
-  on gates, on the synthesis netlist and on the stitched placed netlist.
+  on gates, on the synthesis netlist and on the final netlist.
 - Constraints for `func`, `shift` and `bist`, and the flow SDC.
 - The flow through global placement on the L-shaped floorplan, with its
   checks, the early sign-off run and the floorplan check, all in CI.
@@ -76,7 +76,8 @@ Closed:
   at their pads.
 - Detailed routing to 74 router markers in twelve iterations, fill, seal ring
   and GDS (`make chip`), and the whole sign-off run with the project's checks
-  (`make signoff`), run once through (runs/route-3.rst, runs/signoff-1.rst).
+  (`make signoff`), run once through from the staged databases
+  (runs/route-3.rst, runs/signoff-1.rst).
   The bench passes on the final netlist, and the scan shift simulation, the
   four-state reset simulation, the utilization check and the signal-layer
   check pass on the routed chip. Power, static drop, equivalence, crossings
@@ -109,6 +110,8 @@ Open:
 - `routing:top_layer` counts the ports' bond-pad pins on TopMetal2 as nets
   above Metal5; the row starts with 'tool:', and `make signal-layers` stands
   in and passes.
+- `make signoff` has not yet run from a clean checkout in one go; its stages
+  ran in turn, each from the stored database of the one before.
 - The cell count is about twice the plan's 31,000. The correlator alone is
   about 30,000 cells (complex multiplier, butterfly buffer, cross-power).
 - The parabola peak reads about half of a fractional shift on a whitened
