@@ -54,6 +54,16 @@ WINDOW = 200.0
 MOST_COVERAGE = 0.65
 THREADS = 3
 
+# The squares find almost no room between the rows' wires on Metal2 to Metal4, so windows still
+# under the target get the free room itself as fill, cut into 5 um cells. It keeps 0.5 um from
+# drawn metal, a little over the kit's 0.42, to limit the coupling that it adds to the wires.
+GAP_LAYERS = ["Metal2", "Metal3", "Metal4"]
+GAP_KEEP = 0.5
+GAP_CELL = 5.0
+GAP_WIDTH = 1.0
+GAP_SPACE = 0.42
+GRID = 0.005
+
 FILL = 22
 NO_METAL_FILL = (160, 0)
 TRANS = (26, 0)
@@ -117,6 +127,36 @@ def fill(region, pitch, shapes):
     holder.fill_region(region, tile.cell_index(), footprint, db.Vector(footprint.width(), 0),
                        db.Vector(0, footprint.height()), db.Point(0, 0), remaining, db.Vector(0, 0), None)
     return remaining
+
+
+def window_box(window):
+    corner = die.p1 + db.Vector(window[0] * step, window[1] * step)
+    return die & db.Box(corner, corner + db.Vector(step, step))
+
+
+def by_window(room):
+    """The room's pieces by window, where the borders have cut them apart."""
+    pieces = {}
+    for piece in room.each():
+        box = piece.bbox()
+        window = ((box.left - die.left) // step, (box.bottom - die.bottom) // step)
+        pieces.setdefault(window, db.Region()).insert(piece)
+    return pieces
+
+
+def gap_fill(gaps, box, pitch):
+    """The gaps inside a lattice of cells at the pitch, less every part too narrow or too near another."""
+    lattice = um(pitch)
+    cells = db.Region()
+    for x in range(box.left // lattice * lattice, box.right, lattice):
+        for y in range(box.bottom // lattice * lattice, box.top, lattice):
+            cells.insert(db.Box(x, y, x + um(GAP_CELL), y + um(GAP_CELL)))
+    pieces = gaps & cells
+    half = um(GAP_WIDTH / 2)
+    pieces = pieces.sized(-half).sized(half) & pieces
+    faults = pieces.space_check(um(GAP_SPACE)).edges() + pieces.width_check(um(GAP_WIDTH)).edges()
+    faults += pieces.grid_check(um(GRID), um(GRID)).edges()
+    return pieces.not_interacting(faults)
 
 
 parser = argparse.ArgumentParser(description="Adds the seal ring and the fill to the chip's GDS.")
@@ -236,16 +276,8 @@ for name, (number, keep, space, trans_keep, sizes) in METALS.items():
     if number == 8:
         blocked += rows.sized(um(keep - space / 2))
 
-    room_in = {}
-    for piece in (inner - blocked - borders).each():
-        box = piece.bbox()
-        window = ((box.left - die.left) // step, (box.bottom - die.bottom) // step)
-        room_in.setdefault(window, db.Region()).insert(piece)
-
-    for window, room in room_in.items():
-        corner = die.p1 + db.Vector(window[0] * step, window[1] * step)
-        window_box = die & db.Box(corner, corner + db.Vector(step, step))
-        wanted = METAL_TARGET * window_box.area() * layout.dbu ** 2 - drawn_in.get(window, 0.0)
+    for window, room in by_window(inner - blocked - borders).items():
+        wanted = METAL_TARGET * area(db.Region(window_box(window))) - drawn_in.get(window, 0.0)
         coverage = min(wanted / area(room), MOST_COVERAGE)
         if coverage <= 0:
             continue
@@ -254,6 +286,38 @@ for name, (number, keep, space, trans_keep, sizes) in METALS.items():
             margin = (pitch - size) / 2
             room = fill(room, (pitch, pitch), [((number, FILL), (margin, margin, margin + size, margin + size))])
     log(f"{name} filled, {time.time() - start:.0f} s")
+
+    if name not in GAP_LAYERS:
+        continue
+    placed = db.Region(holder.begin_shapes_rec(scratch.layer(number, FILL)))
+    blocked = (drawn + macros).sized(um(GAP_KEEP)) + placed.sized(um(GAP_SPACE))
+    blocked += trans.sized(um(trans_keep)) + flat((number, 23)) + flat(NO_METAL_FILL)
+    added = 0.0
+    for window, gaps in by_window(inner - blocked - borders).items():
+        box = window_box(window)
+        wanted = METAL_TARGET * area(db.Region(box)) - drawn_in.get(window, 0.0)
+        wanted -= area(placed & db.Region(box))
+        if wanted <= 0:
+            continue
+
+        # half the spacing on each side of the window's edge
+        gaps &= db.Region(box.enlarged(-um(GAP_SPACE / 2), -um(GAP_SPACE / 2)))
+        if gaps.is_empty():
+            continue
+        densest = GAP_CELL + GAP_SPACE
+        coverage = wanted / area(gaps)
+        pitch = densest
+        if coverage < 1:
+            pitch = max(densest, math.ceil(GAP_CELL / math.sqrt(coverage) / GRID) * GRID)
+        pieces = gap_fill(gaps, box, pitch)
+
+        # narrow gaps lose more than the cells' share, so a short window is cut once more, closer
+        if area(pieces) < wanted and pitch > densest:
+            pitch = max(densest, math.floor(pitch * math.sqrt(area(pieces) / wanted) / GRID) * GRID)
+            pieces = gap_fill(gaps, box, pitch)
+        holder.shapes(scratch.layer(number, FILL)).insert(pieces)
+        added += area(pieces)
+    log(f"{name} gaps filled, {100 * added / die_area:.2f}% of the die, {time.time() - start:.0f} s")
 
 # flatten the fill into the top cell
 table = []
