@@ -76,11 +76,13 @@ SCAN_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/f
   WORK_HOME=$(WORK) FLOW_VARIANT=scan FLOORPLAN_DIR=$(SCAN_FLOORPLAN) $(FLOW_ARGS)
 ROUTE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/detail_route.mk \
   WORK_HOME=$(WORK) FLOW_VARIANT=scan FLOORPLAN_DIR=$(SCAN_FLOORPLAN) $(FLOW_ARGS)
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/eco.mk \
+  WORK_HOME=$(WORK) FLOW_VARIANT=scan FLOORPLAN_DIR=$(SCAN_FLOORPLAN) $(FLOW_ARGS)
 CHIP_CONFIG = flow/config.mk flow/chip.mk
 CTS_CONFIG = $(CHIP_CONFIG) flow/cts.mk
 ROUTE_CONFIG = $(CTS_CONFIG) flow/route.mk
 
-.PHONY: stitch cts grt route final gds run-stitch run-cts run-grt run-route run-final run-gds
+.PHONY: stitch cts grt route eco final gds run-stitch run-cts run-grt run-route run-eco run-final run-gds
 
 stitch: place
 	$(STAGE) stitch --in $(CHIP_CONFIG) flow/stitch.tcl flow/scan_stitch.tcl flow/output_registers.tcl \
@@ -98,9 +100,15 @@ grt: cts
 route: grt
 	$(STAGE) route --in $(ROUTE_CONFIG) flow/detail_route.mk flow/route_fill.tcl flow/route_save.tcl \
 	  $(SCAN_RESULTS)/5_1_grt.odb \
-	  --out $(SCAN_RESULTS)/5_route.odb -- $(MAKE) -f flow/Makefile run-route
+	  --out $(SCAN_RESULTS)/5_3_fillcell.odb -- $(MAKE) -f flow/Makefile run-route
 
-final: route
+eco: route
+	$(STAGE) eco --in $(ROUTE_CONFIG) flow/detail_route.mk flow/eco.mk flow/eco_common.tcl flow/eco_extract.tcl \
+	  flow/eco.tcl flow/eco_route.tcl constraints \
+	  $(SCAN_RESULTS)/5_3_fillcell.odb $(SCAN_RESULTS)/5_1_grt.sdc \
+	  --out $(SCAN_RESULTS)/5_route.odb $(SCAN_RESULTS)/5_route.sdc -- $(MAKE) -f flow/Makefile run-eco
+
+final: eco
 	$(STAGE) final --in $(ROUTE_CONFIG) $(SCAN_RESULTS)/5_route.odb \
 	  --out $(SCAN_RESULTS)/6_final.odb $(SCAN_RESULTS)/6_final.gds -- $(MAKE) -f flow/Makefile run-final
 
@@ -136,11 +144,24 @@ run-grt:
 	$(SCAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/cts_report.tcl RUN_LOG_NAME_STEM=brf_5_1_grt_report_fast \
 	  BRF_STAGE=5_1_grt CORNERS=fast
 
-# No antenna repair after routing yet. Its incremental detailed route crashed
-# in the router's write-back (signal 11, runs route-3b and route-4a), and with
-# the clock nets' non-default rule cleared it left 110 clock nets open (route-4b).
+# antenna repair after routing is left to the eco stage
 run-route:
-	$(ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ROUTE_ORFS) do-5_2_route do-5_3_fillcell
+
+# Repair on extracted parasitics, then the changed nets are routed again.
+# The second round repairs what the first one's new wires and clock routes
+# moved.
+ECO_ROUND = $(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco$(1)_extract \
+	  BRF_ECO_IN=$(2) BRF_ECO_DIR=eco$(1) && \
+	$(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco$(1)_repair \
+	  BRF_ECO_IN=$(2) BRF_ECO_DIR=eco$(1) BRF_ECO_ROUND=$(1) && \
+	$(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco$(1)_route \
+	  BRF_ECO_DIR=eco$(1) BRF_ECO_OUT=$(3)
+
+run-eco:
+	$(call ECO_ROUND,1,5_3_fillcell.odb,eco1/5_4_eco.odb)
+	$(call ECO_ROUND,2,eco1/5_4_eco.odb,5_route.odb)
+	$(SCAN_ORFS) do-5_route.sdc
 
 run-final:
 	$(SCAN_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

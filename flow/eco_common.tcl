@@ -1,0 +1,86 @@
+proc loads_of { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] || [$iterm isClocked] } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc output_of { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getIoType] == "OUTPUT" && ![$iterm isSpecial] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc input_of { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getIoType] == "INPUT" && ![$iterm isSpecial] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc report_state { label } {
+  puts "eco: $label"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  set label [string map {" " _ , ""} $label]
+  report_check_types -max_slew -max_capacitance -violators > $::out_dir/$label.electrical.rpt
+  report_checks -path_delay max -group_path_count 20 -fields {slew cap} -digits 3 > $::out_dir/$label.setup.rpt
+  puts "eco: slew [sta::max_slew_violation_count] and capacitance\
+    [sta::max_capacitance_violation_count] pins over their limits"
+}
+
+proc centre { iterm } {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# The sign-off reads the slow corner with the extracted capacitance scaled by
+# 1.12 and the fast corner by 0.88, as the kit's corner rules stand to nominal.
+proc read_corners { spef } {
+  foreach { corner scale } {slow 1.12 fast 0.88} {
+    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $spef.$corner
+    if { [catch { exec grep -q "^\\*C_UNIT $scale PF\$" $spef.$corner }] } {
+      error "eco: the capacitance unit of $spef.$corner was not scaled"
+    }
+    read_spef -corner $corner $spef.$corner
+  }
+}
+
+# The platform's estimates set every via to 2 ohm in the database, where the
+# extractor reads them. The cuts take the technology LEF's resistance again.
+proc set_cut_resistance { } {
+  set tech [ord::get_db_tech]
+  set lef [open $::env(TECH_LEF)]
+  set layer ""
+  set cut 0
+  foreach line [split [read $lef] "\n"] {
+    if { [regexp {^\s*LAYER\s+(\S+)} $line -> name] } {
+      set layer $name
+      set cut 0
+    } elseif { [regexp {^\s*TYPE\s+CUT\s*;} $line] } {
+      set cut 1
+    } elseif { $cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms] } {
+      [$tech findLayer $layer] setResistance $ohms
+      puts "eco: $layer $ohms ohm a cut"
+    }
+  }
+  close $lef
+}
+
+# Extraction rewrites the wires that it reads (the router's patches are
+# dropped), so a database is never written after it.
+proc extract_to { spef } {
+  set_cut_resistance
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(BRF_RCX_RULES)
+  write_spef $spef
+}

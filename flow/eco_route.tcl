@@ -1,0 +1,47 @@
+# Global and detailed route of the nets that the repair changed
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(BRF_ROOT)/flow/eco_common.tcl
+load_design $::env(BRF_ECO_DIR)/5_4_eco_placed.odb 5_1_grt.sdc
+set ::clock_tree_built 1
+read_sdc $::env(BRF_ROOT)/constraints/flow.sdc
+set ::out_dir $::env(RESULTS_DIR)/$::env(BRF_ECO_DIR)
+set out_dir $::out_dir
+
+# Global route takes only the nets without wires, and detailed route keeps
+# the wires that are there. An incremental global route from a fresh session
+# ran for over 30 minutes in its congestion passes (run eco-1a).
+set reports $::env(REPORTS_DIR)/$::env(BRF_ECO_DIR)
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+  -congestion_report_file ${reports}_congestion.rpt
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+set route_args [concat [list -output_drc ${reports}_drc.rpt \
+  -output_maze $out_dir/maze.log] $::env(DETAILED_ROUTE_ARGS)]
+detailed_route {*}$route_args
+orfs_write_db $out_dir/5_4_eco_routed.odb
+
+# Antennas
+# The fillers come out for the diodes (DPL-0036 with them in the rows), and
+# the router then connects the diodes.
+if { [check_antennas -report_file ${reports}_antennas_before.log] } {
+  remove_fillers
+  repair_antennas
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  detailed_route {*}$route_args
+}
+check_antennas -report_file ${reports}_antennas.log
+if { ![design_is_routed] } {
+  error "eco: the design has unrouted nets"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/$::env(BRF_ECO_OUT)
+
+# timing on the new wires
+extract_to $out_dir/eco_routed.spef
+read_corners $out_dir/eco_routed.spef
+report_state "after the route"
