@@ -149,8 +149,8 @@ run-route:
 	$(ROUTE_ORFS) do-5_2_route do-5_3_fillcell
 
 # Repair on extracted parasitics, then the changed nets are routed again.
-# The second round repairs what the first one's new wires and clock routes
-# moved.
+# A second round stopped in its detailed route on a clock trunk (DRT-0206,
+# run signoff-3a), so the stage runs one.
 ECO_ROUND = $(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco$(1)_extract \
 	  BRF_ECO_IN=$(2) BRF_ECO_DIR=eco$(1) && \
 	$(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco$(1)_repair \
@@ -159,8 +159,7 @@ ECO_ROUND = $(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_extract.tcl RUN_LOG_NAME
 	  BRF_ECO_DIR=eco$(1) BRF_ECO_OUT=$(3)
 
 run-eco:
-	$(call ECO_ROUND,1,5_3_fillcell.odb,eco1/5_4_eco.odb)
-	$(call ECO_ROUND,2,eco1/5_4_eco.odb,5_route.odb)
+	$(call ECO_ROUND,1,5_3_fillcell.odb,5_route.odb)
 	$(SCAN_ORFS) do-5_route.sdc
 
 run-final:

@@ -187,9 +187,11 @@ if { $first_round } {
 }
 
 # Electrical limits, then setup at the slow corner
-# Setup repair only sizes cells and swaps pins. A net that it would add has
-# no parasitics before it is routed, and the fanout buffers that it chose on
-# that basis drove up to 0.6 pF once routed (run eco-1d).
+# A net that the repair adds has no parasitics before it is routed, and
+# fanout buffers chosen on that basis drove up to 0.6 pF once routed (buf_1,
+# runs eco-1d and signoff-3a). New buffers are buf_4 and up, and setup repair
+# only sizes cells and swaps pins.
+set_dont_use [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -verbose
 report_state "after setup repair"
