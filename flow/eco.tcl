@@ -188,13 +188,15 @@ if { $first_round } {
 
 # Electrical limits, then setup at the slow corner
 # A net that the repair adds has no parasitics before it is routed, and
-# fanout buffers chosen on that basis drove up to 0.6 pF once routed (buf_1,
-# runs eco-1d and signoff-3a). New buffers are buf_4 and up, and setup repair
-# only sizes cells and swaps pins.
-set_dont_use [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
+# fanout buffers chosen on that basis drove up to 0.7 pF once routed (a buf_1
+# in runs eco-1d and signoff-3a, a delay cell in signoff-3). New buffers are
+# buf_4 and up, and setup repair only sizes cells and swaps pins.
+set small_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2 */sg13g2_dlygate*}]
+set_dont_use $small_buffers
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -verbose
 report_state "after setup repair"
+unset_dont_use $small_buffers
 
 # Hold
 # As at the tree stage, the divided clocks keep the hold repair that each
