@@ -27,3 +27,11 @@ route-4b,antenna repair and incremental route,,,,,0,,,"clock nets' non-default r
 signoff-1,whole sign-off on route-3b,-4.893,-341.8,-0.004,,74,1252569,,"SIGNOFF FAIL, 22 checks pass; misses in signoff/pending; core paths -2.293 ns at slow; 840,844 fill shapes off the 5 nm grid"
 signoff-1b,drc on the new GDS,,,,,,,,"fill on the 5 nm grid: off-grid markers gone; M2.b 13, M3.b 4, M2.j, M2Fil.h 7, M3Fil.h 1, M4Fil.h 2 windows"
 signoff-2,whole sign-off on route-4b,-4.929,-339.5,-0.158,,0,,,"stopped after routing found 110 clock nets open; route stage back to route-3b"
+route-3c,detailed route from a clean checkout,,,,,74,,,"synth to route in a fresh clone of 0d2efe8 through make signoff; every iteration's count equal to route-3b's (79,694 to 74); 99.5 min at 14 threads beside other runs"
+fill-1,fill on route-3b's GDS,,,,,17,,,"second fill pass on Metal2 to Metal4: Metal2 37.1% of the die, every 800 um window at least 32%; sign-off drc keeps only the 17 router markers (M2.b 13, M3.b 4)"
+eco-1a,repair and incremental global route,,,,,,,,"incremental global route from a fresh session ran over 30 minutes in its congestion passes; stopped"
+eco-1b,repair and route,,,,,,,,"database written after extraction: 49 nets with non-orthogonal wires (DRT-1010); extraction moved to a session of its own"
+eco-1c,repair and route,-0.060,-14.7,0.050,0,59,,,"repair's view -2.293 to -0.060 ns before the route; router 15,494 to 59 at route-3b's places; stopped in the ninth iteration"
+eco-1d,repair and route with the trees off the clock rule,-3.367,-202.2,-0.018,0,0,,,"1,416 nets rerouted, 0 router markers, write-back intact; 355 diodes, 33 antenna nets left; setup repair's fanout buffers drove up to 0.64 pF once routed"
+signoff-3a,eco stage in two rounds from a clean checkout,-2.939,,-0.120,0,0,,,"round 1: 0 router markers, 358 diodes, 31 antenna nets; round 2 stopped in detailed route, DRT-0206 on clknet_0_u_core.sens_clock"
+signoff-3,make signoff from a clean checkout,-3.907,-159.1,-0.127,0,0,,,"eco in one round: 0 router markers, 327 diodes, 31 antenna nets; worst path through a delay cell used as fanout buffer (0.738 pF); sign-off cut off by the machine's stop before drc, lvs and the project checks"
