@@ -87,16 +87,24 @@ if { $first_round } {
       set frontier $following
     }
   }
+  # Every trunk net is routed again, those that had the rule too: one that
+  # kept its wires from the route stage, written before the rule had a Metal1
+  # layer, came out of this stage's route in three pieces
+  # (clknet_0_u_core.sens_clock, run signoff-4), and a second round's router
+  # then stopped on it (DRT-0206, run signoff-3a).
   set reroute {}
+  set added {}
   set trunk_names [lsort -unique [lmap net $trunk_nets { $net getName }]]
   foreach name $trunk_names {
     set net [$block findNet $name]
     if { [$net getNonDefaultRule] == "NULL" } {
       $net setNonDefaultRule $rule
-      lappend reroute $name
+      lappend added $name
     }
+    lappend reroute $name
   }
-  puts "eco: CLOCK_TRUNK on [llength $reroute] more trunk nets: $reroute"
+  puts "eco: CLOCK_TRUNK on [llength $added] more trunk nets: $added"
+  puts "eco: [llength $reroute] trunk nets routed again: $reroute"
 
   # The tree's nets below the trunks come off the rule and are routed again.
   # Their double spacing crowded the router: 8 of the 9 net shorts of run

@@ -54,10 +54,10 @@ WINDOW = 200.0
 MOST_COVERAGE = 0.65
 THREADS = 3
 
-# The squares find almost no room between the rows' wires on Metal2 to Metal4, so windows still
+# The squares find almost no room between the rows' wires on Metal2 to Metal5, so windows still
 # under the target get the free room itself as fill, cut into 5 um cells. It keeps 0.5 um from
 # drawn metal, a little over the kit's 0.42, to limit the coupling that it adds to the wires.
-GAP_LAYERS = ["Metal2", "Metal3", "Metal4"]
+GAP_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
 GAP_KEEP = 0.5
 GAP_CELL = 5.0
 GAP_WIDTH = 1.0
