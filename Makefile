@@ -91,7 +91,9 @@ signal-layers:
 	openroad -python -no_init -exit scripts/check_signal_layers.py $(CHIP)/6_final.odb --self-test
 	openroad -python -no_init -exit scripts/check_signal_layers.py $(CHIP)/6_final.odb
 
-em: signoff-run
+# reads the per-segment currents of the last sign-off run's ir check, whatever
+# its verdict; the script fails when they are missing
+em:
 	openroad -python -no_init -exit scripts/check_em.py $(SIGNOFF_OUT)/ir --odb $(CHIP)/6_final.odb --self-test
 	openroad -python -no_init -exit scripts/check_em.py $(SIGNOFF_OUT)/ir --odb $(CHIP)/6_final.odb
 

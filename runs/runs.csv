@@ -35,3 +35,4 @@ eco-1c,repair and route,-0.060,-14.7,0.050,0,59,,,"repair's view -2.293 to -0.06
 eco-1d,repair and route with the trees off the clock rule,-3.367,-202.2,-0.018,0,0,,,"1,416 nets rerouted, 0 router markers, write-back intact; 355 diodes, 33 antenna nets left; setup repair's fanout buffers drove up to 0.64 pF once routed"
 signoff-3a,eco stage in two rounds from a clean checkout,-2.939,,-0.120,0,0,,,"round 1: 0 router markers, 358 diodes, 31 antenna nets; round 2 stopped in detailed route, DRT-0206 on clknet_0_u_core.sens_clock"
 signoff-3,make signoff from a clean checkout,-3.907,-159.1,-0.127,0,0,,,"eco in one round: 0 router markers, 327 diodes, 31 antenna nets; worst path through a delay cell used as fanout buffer (0.738 pF); sign-off cut off by the machine's stop before drc, lvs and the project checks"
+signoff-4,make signoff from a clean checkout in one go,-4.906,,-0.046,0,0,1260210,,"SIGNOFF FAIL, 21 checks pass; core paths -0.756 ns, recovery -0.195 ns; one clock trunk open (clknet_0_u_core.sens_clock); 24 antenna nets; M5Fil.h one window; 2 h 27 min at 12 jobs"
