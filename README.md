@@ -17,43 +17,42 @@ review findings in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-Figures come from the runs named, on the RTL of the commit given under Status.
+Figures come from the runs named; the routed chip's come from run signoff-4,
+`make signoff` from a clean checkout of commit ed18413 (runs/signoff-4.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Frame accepted (first pixel in to last pixel stored) | at most 87,400 cycles | 87,381 | bench `workload`, `FIGURE frame_cycles` |
 | Drain (last input pixel to last binned pixel, at the pads) | at most 2,100 cycles | 1,405 | bench `workload`, `FIGURE drain_cycles` |
 | Bands refit in a frame | at least 26 | 26 | bench `workload`, `FIGURE refit_bands` |
-| Bench runs | all pass | 16 of 16 items | `make bench` |
-| Bench runs on gates (synthesis and final netlists) | all pass | 22 of 22 | run signoff-1 (`gatesim`) |
+| Bench runs | all pass | 16 of 16 items | run signoff-4 (`bench`) |
+| Bench runs on gates (synthesis and final netlists) | all pass | 22 of 22 | run signoff-4 (`gatesim`) |
 | Line and branch coverage | at least 90% | 97.6% and 96.3% | `make coverage` (in CI) |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 16 of 20 | runs/mutants.rst (second pass), run signoff-1 |
-| Cell instances | about 31,000 (sign-off's bar 1.5 times) | 62,562 logic cells without the ABC buffers, 131,738 with them (8,460 flops) | run signoff-1 (`size` passes) |
-| Utilization of the L | 53% at RTL freeze | 53.06% at freeze, 53.46% after stitching | runs/place-7.rst, run signoff-1 (`make utilization`) |
-| Scan chains | 8 of equal length, shift through every chain | 8 of 1,057 or 1,058 flops, shift simulation passes on the final netlist | runs/route-1.rst, run signoff-1 (`make scan-sim`) |
-| clk setup after the tree, slow corner, 5% OCV, 225 ps | no negative slack | -0.620 ns (36 endpoints) at the tree, -0.866 ns (72) at global route | runs/route-1.rst, runs/route-2.rst |
-| Hold after the tree, fast corner | no negative slack | -0.033 ns (2 endpoints) at global route | runs/route-2.rst |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 16 of 20 | runs/mutants.rst, run signoff-4 |
+| Cell instances | about 31,000 (sign-off's bar 1.5 times) | 62,562 logic cells without the ABC buffers, 131,738 with them (8,460 flops) | run signoff-4 (`size` passes) |
+| Utilization of the L | 53% at RTL freeze | 53.06% at freeze, 53.46% after stitching | runs/place-7.rst, run signoff-4 (`make utilization`) |
+| Scan chains | 8 of equal length, shift through every chain | 8 of 1,057 or 1,058 flops, shift simulation passes on the final netlist | runs/route-1.rst, run signoff-4 (`make scan-sim`) |
 | Output registers beside their pads (DR-8) | beside the pad | 55 to 76 um from the pad pin, two at 111 and 171 um; `out_clk` 68 um | runs/route-1.rst |
-| Global-route overflow | none | 0 | runs/route-2.rst |
-| Detailed-route violations | none | 74 router markers; 24 + 4 spacing, 19 shorts and 9 net shorts at sign-off | runs/route-3.rst, run signoff-1 |
-| Setup after routing, `func` slow / typical / fast | no negative slack | -4.893 / -1.699 / -0.0002 ns; core paths alone -2.293 ns (764 endpoints) at slow, none at typical and fast | run signoff-1 |
-| Hold after routing, fast corner, every mode | no negative slack | -0.004 ns (1 endpoint) | run signoff-1 |
-| Power on the workload's busy window | | 174.8 mW (73.6 mW in the pads) | run signoff-1 |
-| Static IR drop per rail | at most 1.6% | 1.37% (16.4 mV) | run signoff-1 |
-| Supply current density | at most 35% of DCCURRENTDENSITY | 16 cell supply pins on Metal1 over it, up to 121% of that bar | run signoff-1 (`make em`) |
-| DRC, LVS, antennas | clean | DRC: 17 routing markers, Metal2 density 29.6% (35%), ten 800 um windows under 25% on Metal2 to Metal4; LVS: 6 shorts; 163 antenna nets | runs/signoff-1.rst (DRC from run signoff-1b) |
+| Global-route overflow | none | 0 | runs/route-2.rst, run signoff-4 |
+| Detailed-route violations | none | 74 router markers after the route stage, 0 after the eco stage | run signoff-4 |
+| Setup after routing, `func` slow / typical / fast | no negative slack | -4.906 / -1.704 / -0.007 ns on the chain heads' scan inputs; core paths -0.756 ns (5 endpoints), recovery -0.195 ns (1) at slow | run signoff-4 |
+| Setup after routing, `shift` | no negative slack | met at every corner | run signoff-4 |
+| Hold after routing, fast corner | no negative slack | -0.046 ns (2 endpoints in `func`, 6 in `shift`) | run signoff-4 |
+| Clock pin slew at typical | at most 150 ps | 150.66 ps on one of 8,460 pins | run signoff-4 |
+| Power on the workload's busy window | | 175.6 mW | run signoff-4 |
+| Static IR drop per rail | at most 1.6% | VDD 1.37% (16.5 mV), VSS 1.17% (14 mV) | run signoff-4 (`ir`) |
+| Supply current density | at most 35% of DCCURRENTDENSITY | 14 cell supply pins on Metal1 over it, up to 0.481 mA/um against 0.350 | run signoff-4 (`make em`) |
+| Clock trunks | twice minimum width, current within 35% | pass | run signoff-4 (`make clock-trunks`) |
+| DRC, LVS, antennas | clean | DRC: one 800 um window under 25% of Metal5; LVS: one clock net open; 24 antenna nets | run signoff-4 |
 
 
 ## Status
 
 The chip is not signed off. The RTL is frozen (see the specification), with
 the outline of the table in its Floorplan section. The routed chip's figures
-come from runs route-3b and signoff-1, the whole sign-off run on the flow of
-commit ef858fd, with DRC from run signoff-1b on the GDS of commit 95a7ca6;
-their misses stand in signoff/pending. The route stage of commit f870eb8 gives
-the same database as ef858fd. The earlier flow figures come from runs route-1
-and route-2. The bench, coverage and mutant figures come from run signoff-1
-on the frozen RTL. runs/runs.csv lists every flow run.
+come from run signoff-4, the first `make signoff` from a clean checkout in one
+invocation (commit ed18413, 2 h 27 min at 12 jobs); its misses stand in
+signoff/pending. runs/runs.csv lists every flow run.
 
 Closed:
 
@@ -70,48 +69,45 @@ Closed:
 - Constraints for `func`, `shift` and `bist`, and the flow SDC.
 - The flow through global placement on the L-shaped floorplan, with its
   checks, the early sign-off run and the floorplan check, all in CI.
-- Scan stitching, the clock trees and global routing as staged flow targets
-  (`make -f flow/Makefile grt`), with the SRAMs on the register tree, hold
-  repaired corner by corner for the divided clocks and the output registers
-  at their pads.
-- Detailed routing to 74 router markers in twelve iterations, fill, seal ring
-  and GDS (`make chip`), and the whole sign-off run with the project's checks
-  (`make signoff`), run once through from the staged databases
-  (runs/route-3.rst, runs/signoff-1.rst).
-  The bench passes on the final netlist, and the scan shift simulation, the
-  four-state reset simulation, the utilization check and the signal-layer
-  check pass on the routed chip. Power, static drop, equivalence, crossings
-  and the constraint checks pass.
+- Scan stitching, the clock trees, global and detailed routing, the eco stage
+  (repair on parasitics extracted as the sign-off reads them, clock trunks on
+  the double-width rule, gated-clock roots split to fanout 8, antenna repair
+  after routing), fill, seal ring and GDS, all as staged targets that rerun
+  when their inputs' content changes.
+- `make signoff` from a clean checkout to the verdict and the project checks
+  in one invocation (run signoff-4). The router's markers and shorts, the
+  metal density of Metal2 to Metal4, shift-mode timing, the gated clocks'
+  fanout and the clock trunks' width all pass there. The bench passes on the
+  final netlist, and the scan shift simulation, the four-state reset
+  simulation, the utilization check, the clock-trunk check and the
+  signal-layer check pass on the routed chip. Power, static drop,
+  equivalence, crossings and the constraint checks pass.
 
 Open:
 
-- Timing after routing. At the slow corner 764 core paths miss by up to
-  2.29 ns (warp to lane 1, the store's stream registers, the peak tracker),
-  about 1.4 ns worse than at global route, and no repair has run on the routed
-  database. Chain heads' scan inputs from `sens_pix` carry hold delay cells
-  and miss the sensor inputs' 7.5 ns bound in `func` and `bist` at every
-  corner. Shift mode misses on `rst_n` paths (setup -1.32 ns, recovery
-  -0.39 ns) and `spi_miso`; hold misses by 4 ps on one SRAM data pin.
-- Electrical limits after routing: up to 322 pins over the slew limit and 117
-  over the capacitance limit at the slow corner, and six gated-clock roots
-  over the fanout of 8. The out_clk register's clock slew is 356 ps (150).
-- 74 router markers and 9 net shorts are left, and 163 nets break the antenna
-  rule. Antenna repair after routing is out of the route stage: the stock
-  repair stops at DPL-0036 with the fillers in the rows, and the incremental
-  route after a repair in its own session crashed twice in the router's
-  write-back. With the clock nets' non-default rule cleared it ran to zero
-  markers but left 110 clock nets open (runs/route-3.rst, runs/route-4.rst).
-- Metal density: Metal2 covers 29.6% of the die against 35%, and ten 800 um
-  windows hold under 25% of Metal2, Metal3 or Metal4 (run signoff-1b, after
-  the fill was put on the 5 nm grid).
-- The clock trunks from the pads are at minimum width (the double-width rule
-  covers only the trees' own nets), and 16 cell supply pins on Metal1 carry
-  more than 35% of DCCURRENTDENSITY at the workload's peak.
+- Setup at the slow corner: the chain heads' scan inputs from `sens_pix`
+  carry the delay cells that shift-mode hold needs, and `func` and `bist`
+  time the same inputs by the sensor's 7.5 ns bound (-4.906 ns). A scan-in
+  register on the falling edge of the shift clock would end the conflict; it
+  is an RTL change. Five core paths to the store's `run_x` miss by 0.756 ns
+  and one recovery path to the `out_clk` register by 0.195 ns, on nets that
+  the eco stage routed after its repair had seen them without wires.
+- Hold misses by 46 ps on store-buffer scan paths at the fast corner.
+- One clock trunk net (`clknet_0_u_core.sens_clock`) came out of the eco
+  stage's route in three pieces: routing, lvs and parasitics fail on it.
+- 24 nets break the antenna ratio (worst 291 against 200); 108 pins on one
+  net with about 30 diodes miss the slew limit, and 61 pins the capacitance
+  limit, at the slow corner.
+- One 800 um window holds under 25% of Metal5.
+- 14 cell supply pins on Metal1 carry more than 35% of DCCURRENTDENSITY at
+  the workload's peak.
+- One clock pin's slew is 150.66 ps at the typical corner (150).
 - `routing:top_layer` counts the ports' bond-pad pins on TopMetal2 as nets
   above Metal5; the row starts with 'tool:', and `make signal-layers` stands
   in and passes.
-- `make signoff` has not yet run from a clean checkout in one go; its stages
-  ran in turn, each from the stored database of the one before.
+- The flow's own timing view, with both corners in one session, misreads the
+  forwarded `out_clk` group by about 5 ns, so its repair works on the other
+  groups only.
 - The cell count is about twice the plan's 31,000. The correlator alone is
   about 30,000 cells (complex multiplier, butterfly buffer, cross-power).
 - The parabola peak reads about half of a fractional shift on a whitened
