@@ -149,10 +149,10 @@ run-route:
 	$(ROUTE_ORFS) do-5_2_route do-5_3_fillcell
 
 # Repair on extracted parasitics, then the changed nets are routed again.
-# The second round repairs what the first one's new wires moved: in run
-# signoff-4, with one round, clk went from -0.060 to -0.756 ns and hold from
-# +0.050 to -0.046 ns once the new nets were routed. (Its stop in run
-# signoff-3a came from a trunk net that the first round left open.)
+# One round: in run signoff-5 a second round repaired what the first one's
+# new wires had moved, but its own route detoured the nets that it resized
+# (one from 815 um of wire at the route stage to 1,670 and 1,718 um), and the
+# slow corner's misses grew from 82 endpoints to 365.
 ECO_ROUND = $(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco$(1)_extract \
 	  BRF_ECO_IN=$(2) BRF_ECO_DIR=eco$(1) && \
 	$(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco$(1)_repair \
@@ -161,8 +161,7 @@ ECO_ROUND = $(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_extract.tcl RUN_LOG_NAME
 	  BRF_ECO_DIR=eco$(1) BRF_ECO_OUT=$(3)
 
 run-eco:
-	$(call ECO_ROUND,1,5_3_fillcell.odb,eco1/5_4_eco.odb)
-	$(call ECO_ROUND,2,eco1/5_4_eco.odb,5_route.odb)
+	$(call ECO_ROUND,1,5_3_fillcell.odb,5_route.odb)
 	$(SCAN_ORFS) do-5_route.sdc
 
 run-final:

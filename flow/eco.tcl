@@ -42,82 +42,26 @@ remove_fillers
 # The clock and scan edits are made in the first round only.
 set reroute {}
 if { $first_round } {
-  # Router write-back
-  # The router writes each wire of a net with a non-default rule through the
-  # rule's layer rule, and crashed on Metal1 and Via1, for which the rule had
-  # none (runs route-3b and route-4a). Metal1 gets the default width.
-  set rule [$block findNonDefaultRule CLOCK_TRUNK]
-  set metal1 [$tech findLayer Metal1]
-  if { [$rule getLayerRule $metal1] == "NULL" } {
-    set layer_rule [odb::dbTechLayerRule_create $rule $metal1]
-    $layer_rule setWidth [$metal1 getWidth]
-    $layer_rule setSpacing [$metal1 getSpacing]
-  }
-
-  # Clock trunks
-  # The pads' clock nets and the two levels of the tree behind them take the
-  # double-width rule, and are routed again with it.
-  set tree_inputs {
-    {^sg13g2_(buf|inv)_[0-9]+$} {A}
-    {^sg13g2_dlygate} {A}
-    {^sg13g2_mux2_[0-9]+$} {A0 A1}
-    {^sg13g2_s?lgcp_[0-9]+$} {CLK}
-  }
-  set trunk_nets {}
-  foreach pad {u_pad_clk u_pad_sens_clk u_pad_spi_sclk} {
-    set frontier [list [[output_of [$block findInst $pad]] getNet]]
-    set trunk_nets [concat $trunk_nets $frontier]
-    for { set level 1 } { $level <= 2 } { incr level } {
-      set following {}
-      foreach net $frontier {
-        foreach iterm [loads_of $net] {
-          set master [[[$iterm getInst] getMaster] getName]
-          set pin [[$iterm getMTerm] getName]
-          foreach { pattern pins } $tree_inputs {
-            if { [regexp $pattern $master] && [lsearch -exact $pins $pin] >= 0 } {
-              set output [output_of [$iterm getInst]]
-              if { $output != "NULL" && [$output getNet] != "NULL" } {
-                lappend following [$output getNet]
-              }
-            }
-          }
-        }
-      }
-      set trunk_nets [concat $trunk_nets $following]
-      set frontier $following
-    }
-  }
-  # Every trunk net is routed again, those that had the rule too: one that
-  # kept its wires from the route stage, written before the rule had a Metal1
-  # layer, came out of this stage's route in three pieces
-  # (clknet_0_u_core.sens_clock, run signoff-4), and a second round's router
-  # then stopped on it (DRT-0206, run signoff-3a).
+  # Clock nets' rule
+  # Every net comes off the double-width rule and is routed again at the
+  # default rule. Nets routed under the rule came out of the stage's routes
+  # open at their Metal1 pins: one trunk net that kept its route-stage wires
+  # in run signoff-4, and 8 of the 12 trunk nets routed afresh under the rule
+  # in run signoff-5 (routing, lvs and parasitics), where the second round's
+  # router had stopped on such a net in run signoff-3a (DRT-0206). Without the
+  # rule the stage routed 458 tree nets with no open (signoff-4), and the
+  # trunks' width stays open (make clock-trunks).
   set reroute {}
-  set added {}
-  set trunk_names [lsort -unique [lmap net $trunk_nets { $net getName }]]
-  foreach name $trunk_names {
-    set net [$block findNet $name]
-    if { [$net getNonDefaultRule] == "NULL" } {
-      $net setNonDefaultRule $rule
-      lappend added $name
-    }
-    lappend reroute $name
-  }
-  puts "eco: CLOCK_TRUNK on [llength $added] more trunk nets: $added"
-  puts "eco: [llength $reroute] trunk nets routed again: $reroute"
-
-  # The tree's nets below the trunks come off the rule and are routed again.
-  # Their double spacing crowded the router: 8 of the 9 net shorts of run
-  # signoff-1 were against them, and route-4b ran to no marker without it.
   set cleared 0
   foreach net [$block getNets] {
-    if { [$net getNonDefaultRule] != "NULL" && [lsearch -exact -sorted $trunk_names [$net getName]] < 0 } {
+    if { [$net getNonDefaultRule] != "NULL" } {
       $net setNonDefaultRule NULL
       lappend reroute [$net getName]
       incr cleared
     }
   }
-  puts "eco: CLOCK_TRUNK taken off $cleared nets of the trees"
+  puts "eco: CLOCK_TRUNK taken off $cleared clock nets"
+
 
   # Clock fanout
   # The tree builder left some gated clocks' first level above the fanout limit
