@@ -78,6 +78,9 @@ route-stage wires was open.
 Project checks
 --------------
 
-Run as in signoff-4, on this run's database; their output is in the run's
-make log. The eco change of commit 09cb2ef followed (run signoff-6): every
+On this run's database, each after its self-test: the scan shift simulation
+(8 chains), the four-state reset simulation, utilization (53.46%), the clock
+trunks (width and current of the routed pieces) and the signal layers
+(79,737 nets) pass; electromigration fails on 16 cell supply pin segments on
+Metal1 (6 on VDD, 10 on VSS). The eco change of commit 09cb2ef followed (run signoff-6): every
 clock net off the rule, and one round.
