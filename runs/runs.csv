@@ -37,3 +37,4 @@ signoff-3a,eco stage in two rounds from a clean checkout,-2.939,,-0.120,0,0,,,"r
 signoff-3,make signoff from a clean checkout,-3.907,-159.1,-0.127,0,0,,,"eco in one round: 0 router markers, 327 diodes, 31 antenna nets; worst path through a delay cell used as fanout buffer (0.738 pF); sign-off cut off by the machine's stop before drc, lvs and the project checks"
 signoff-4,make signoff from a clean checkout in one go,-4.906,,-0.046,0,0,1260210,,"SIGNOFF FAIL, 21 checks pass; core paths -0.756 ns, recovery -0.195 ns; one clock trunk open (clknet_0_u_core.sens_clock); 24 antenna nets; M5Fil.h one window; 2 h 27 min at 12 jobs"
 signoff-5,eco in two rounds with trunks routed afresh,-4.932,,-0.179,0,0,,,"SIGNOFF FAIL, 21 checks pass; DRC clean, 7 antenna nets, clock slew met; 8 trunk nets open at Metal1 pins; core paths -2.376 ns after the second round's detours"
+signoff-6,eco in one round with every clock net off the double-width rule,-5.057,,-0.481,0,0,,,"SIGNOFF FAIL, 21 checks pass; no open net, DRC and LVS pass, every net with parasitics; core paths -1.346 ns, hold -0.481 ns on store scan paths; 23 antenna nets; trunks at minimum width"

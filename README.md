@@ -10,6 +10,9 @@ chip has 13 SRAMs and 82 pads on an L-shaped core.
 
 ![routed layout](runs/routed.png)
 
+The picture is of an earlier routed database (run route-3b); it was not drawn
+again from run signoff-6.
+
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports, registers and pads in [doc/interface.rst](doc/interface.rst), the
 integration notes in [doc/integration.rst](doc/integration.rst) and the
@@ -17,8 +20,9 @@ review findings in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-Figures come from the runs named; the routed chip's come from run signoff-4,
-`make signoff` from a clean checkout of commit ed18413 (runs/signoff-4.rst).
+Figures come from the runs named; the routed chip's come from run signoff-6
+(commit 09cb2ef, runs/signoff-6.rst), whose stages up to the route are those
+of run signoff-4, `make signoff` from a clean checkout of commit ed18413.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -34,25 +38,27 @@ Figures come from the runs named; the routed chip's come from run signoff-4,
 | Scan chains | 8 of equal length, shift through every chain | 8 of 1,057 or 1,058 flops, shift simulation passes on the final netlist | runs/route-1.rst, run signoff-4 (`make scan-sim`) |
 | Output registers beside their pads (DR-8) | beside the pad | 55 to 76 um from the pad pin, two at 111 and 171 um; `out_clk` 68 um | runs/route-1.rst |
 | Global-route overflow | none | 0 | runs/route-2.rst, run signoff-4 |
-| Detailed-route violations | none | 74 router markers after the route stage, 0 after the eco stage | run signoff-4 |
-| Setup after routing, `func` slow / typical / fast | no negative slack | -4.906 / -1.704 / -0.007 ns on the chain heads' scan inputs; core paths -0.756 ns (5 endpoints), recovery -0.195 ns (1) at slow | run signoff-4 |
-| Setup after routing, `shift` | no negative slack | met at every corner | run signoff-4 |
-| Hold after routing, fast corner | no negative slack | -0.046 ns (2 endpoints in `func`, 6 in `shift`) | run signoff-4 |
-| Clock pin slew at typical | at most 150 ps | 150.66 ps on one of 8,460 pins | run signoff-4 |
-| Power on the workload's busy window | | 175.6 mW | run signoff-4 |
+| Detailed-route violations, opens | none | 74 router markers after the route stage; 0 markers and no open net after the eco stage | run signoff-6 |
+| Setup after routing, `func` slow / typical / fast | no negative slack | -5.057 / -1.790 / -0.060 ns on the chain heads' scan inputs; core paths -1.346 ns (run_x), recovery -0.203 ns (1) at slow | run signoff-6 |
+| Setup after routing, `shift` | no negative slack | `spi_miso` output -0.145 ns at slow, the rest met | run signoff-6 |
+| Hold after routing | no negative slack | -0.481 ns at fast (53 endpoints in `func`), -0.413 ns at slow, on store-buffer scan paths | run signoff-6 |
+| Clock pin slew at typical | at most 150 ps | met | run signoff-6 |
+| Power on the workload's busy window | | 175.6 mW | run signoff-6 |
 | Static IR drop per rail | at most 1.6% | VDD 1.37% (16.5 mV), VSS 1.17% (14 mV) | run signoff-4 (`ir`) |
-| Supply current density | at most 35% of DCCURRENTDENSITY | 14 cell supply pins on Metal1 over it, up to 0.481 mA/um against 0.350 | run signoff-4 (`make em`) |
-| Clock trunks | twice minimum width, current within 35% | pass | run signoff-4 (`make clock-trunks`) |
-| DRC, LVS, antennas | clean | DRC: one 800 um window under 25% of Metal5; LVS: one clock net open; 24 antenna nets | run signoff-4 |
+| Supply current density | at most 35% of DCCURRENTDENSITY | 17 cell supply pin segments on Metal1 over it | run signoff-6 (`make em`) |
+| Clock trunks | twice minimum width, current within 35% | fail: clk_core 0.20 um on Metal3 (pass in run signoff-4, with the rule that left nets open) | run signoff-6 (`make clock-trunks`) |
+| DRC, LVS, antennas | clean | DRC (main rules) and LVS pass; 23 antenna nets | run signoff-6 |
 
 
 ## Status
 
-The chip is not signed off. The RTL is frozen (see the specification), with
-the outline of the table in its Floorplan section. The routed chip's figures
-come from run signoff-4, the first `make signoff` from a clean checkout in one
-invocation (commit ed18413, 2 h 27 min at 12 jobs); its misses stand in
-signoff/pending. runs/runs.csv lists every flow run.
+The chip is not signed off (SIGNOFF FAIL). The RTL is frozen (see the
+specification), with the outline of the table in its Floorplan section. Run
+signoff-4 was the first `make signoff` from a clean checkout in one
+invocation (commit ed18413, 2 h 27 min at 12 jobs). Runs signoff-5 and
+signoff-6 repeated it in the same clone from the kept route stage after eco
+changes; the routed chip's figures come from signoff-6 (commit 09cb2ef), and
+its misses stand in signoff/pending. runs/runs.csv lists every flow run.
 
 Closed:
 
@@ -75,11 +81,11 @@ Closed:
   after routing), fill, seal ring and GDS, all as staged targets that rerun
   when their inputs' content changes.
 - `make signoff` from a clean checkout to the verdict and the project checks
-  in one invocation (run signoff-4). The router's markers and shorts, the
-  metal density of Metal2 to Metal4, shift-mode timing, the gated clocks'
-  fanout and the clock trunks' width all pass there. The bench passes on the
+  in one invocation (run signoff-4). In run signoff-6 no net is open, the
+  router's rules hold, DRC (main rules) and LVS pass, every net has
+  parasitics, and clock slew and the gated clocks' fanout pass. The bench passes on the
   final netlist, and the scan shift simulation, the four-state reset
-  simulation, the utilization check, the clock-trunk check and the
+  simulation, the utilization check and the
   signal-layer check pass on the routed chip. Power, static drop,
   equivalence, crossings and the constraint checks pass.
 
@@ -87,21 +93,23 @@ Open:
 
 - Setup at the slow corner: the chain heads' scan inputs from `sens_pix`
   carry the delay cells that shift-mode hold needs, and `func` and `bist`
-  time the same inputs by the sensor's 7.5 ns bound (-4.906 ns). A scan-in
+  time the same inputs by the sensor's 7.5 ns bound (-5.057 ns). A scan-in
   register on the falling edge of the shift clock would end the conflict; it
-  is an RTL change. Five core paths to the store's `run_x` miss by 0.756 ns
-  and one recovery path to the `out_clk` register by 0.195 ns, on nets that
-  the eco stage routed after its repair had seen them without wires.
-- Hold misses by 46 ps on store-buffer scan paths at the fast corner.
-- One clock trunk net (`clknet_0_u_core.sens_clock`) came out of the eco
-  stage's route in three pieces: routing, lvs and parasitics fail on it.
-- 24 nets break the antenna ratio (worst 291 against 200); 108 pins on one
-  net with about 30 diodes miss the slew limit, and 61 pins the capacitance
-  limit, at the slow corner.
-- One 800 um window holds under 25% of Metal5.
-- 14 cell supply pins on Metal1 carry more than 35% of DCCURRENTDENSITY at
-  the workload's peak.
-- One clock pin's slew is 150.66 ps at the typical corner (150).
+  is an RTL change. Core paths to the store's `run_x` miss by 1.346 ns, one
+  recovery path to the `out_clk` register by 0.203 ns, and `spi_miso` in
+  `shift` by 0.145 ns.
+- The eco stage routes the nets that its repair changed after all others,
+  and the detours undo the repair (one net from 815 um to 1,670 um of wire,
+  runs/signoff-5.rst); a second round made it worse.
+- Hold misses by up to 0.481 ns on store-buffer scan paths, at every corner.
+- Clock nets routed under the double-width rule came out of the eco stage's
+  route open at their Metal1 pins (runs signoff-4 and signoff-5), so the stage
+  takes every clock net off the rule: the trunks are at minimum width and
+  `make clock-trunks` fails.
+- 23 nets break the antenna ratio (worst 327 against 200); 113 pins miss the
+  slew limit and 67 the capacitance limit at the slow corner.
+- 17 cell supply pin segments on Metal1 carry more than 35% of
+  DCCURRENTDENSITY at the workload's peak.
 - `routing:top_layer` counts the ports' bond-pad pins on TopMetal2 as nets
   above Metal5; the row starts with 'tool:', and `make signal-layers` stands
   in and passes.
