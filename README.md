@@ -10,7 +10,7 @@ chip has 13 SRAMs and 82 pads on an L-shaped core.
 
 ![routed layout](runs/routed.png)
 
-The picture is of an earlier routed database (run route-3b); it was not drawn
+The picture is of a routed database from before the eco stage; it was not drawn
 again from run signoff-6.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
