@@ -24,7 +24,11 @@ WIDE_RAM = (784.48, 118.78)
 SCRATCH_RAM = (784.48, 64.36)
 HALO = 20.0
 SPINE = 40.0
-PIN_CHANNEL = 80.0
+# Two rows of SRAM pins share each pin channel. At 80 um (40 um of rows
+# between the halos) the channel between rows 1 and 2 reached 54.7% row
+# density with the repair buffers of run signoff-7, and global route
+# overflowed there (runs/signoff-7.rst); 120 um gives 80 um of rows.
+PIN_CHANNEL = 120.0
 BACK_TO_BACK = 20.0
 STORE_ROWS = 5
 
