@@ -894,8 +894,8 @@ need more.
      - 1960.32 by 1761.48 um
      - 2097.12 by 1886.22 um
    * - Minimum core bounding box
-     - 1947.76 by 1573.90 um
-     - 1947.76 by 1573.90 um
+     - 1947.76 by 1653.90 um
+     - 1947.76 by 1653.90 um
    * - Notch
      - core x from 1273.92 um, y from 1141.56 um
      - core x from 1362.72 um, y from 1224.72 um
@@ -933,12 +933,12 @@ generated from the floorplan rules shows.
        corner, line writer
    * - Band store
      - 170 to 1043.28
-     - 760 to 1553.90
+     - 760 to 1633.90
      - ten strips in five rows, read registers, write multiplexing and
        collars in the channels
    * - East corridor
      - 1063.28 to 1123.28
-     - 760 to 1553.90
+     - 760 to 1633.90
      - routing from the upper channels and control down to the lanes and
        the correlator
    * - Lanes
@@ -978,15 +978,15 @@ its pins on its south edge.
      - Orientation
    * - ``u_strip_0``, ``u_strip_1`` (row 1)
      - 170, 626.64
-     - 1435.12
+     - 1515.12
      - R0
    * - ``u_strip_2``, ``u_strip_3`` (row 2)
      - 170, 626.64
-     - 1236.34
+     - 1276.34
      - MX
    * - ``u_strip_4``, ``u_strip_5`` (row 3)
      - 170, 626.64
-     - 1097.56
+     - 1137.56
      - R0
    * - ``u_strip_6``, ``u_strip_7`` (row 4)
      - 170, 626.64
@@ -1011,9 +1011,12 @@ its pins on its south edge.
 
 Slot ``s`` is row ``s + 1``, with the even-word strip on the west. The two
 strips of a row are separated by a 40 um spine (2 x 416.64 + 40 = 873.28 um).
-Rows 1 and 2 face each other across an 80 um pin channel, as do rows 3 and 4,
-and row 5 faces down onto the lanes. Back-to-back rows are 20 um apart, and
-every macro has a 20 um halo. Because the strips block Metal1 to Metal4, read
+Rows 1 and 2 face each other across a 120 um pin channel, as do rows 3 and 4,
+and row 5 faces down onto the lanes. The plan's channels were 80 um; with
+the repair buffers of run signoff-7 the 40 um of rows between the halos of
+rows 1 and 2 reached 54.7% density and global route overflowed there, so each
+pin channel now has 80 um of rows (runs/signoff-7.rst). Back-to-back rows are
+20 um apart, and every macro has a 20 um halo. Because the strips block Metal1 to Metal4, read
 data from the upper channels reaches the lanes through the spine and the east
 corridor. The workspace sits at the top of the correlator arm with its pins
 down, and the scratch at the arm's south edge, above the output band, with
