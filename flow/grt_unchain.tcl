@@ -45,7 +45,9 @@ check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 # slew and capacitance of the nets that took diodes
-estimate_parasitics -global_routing
+# Parasitics after the antenna repair's own incremental routes stopped the
+# stage (EST-0104, inconsistent parasitics state), so a full route comes first.
+route_again post_antennas
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 check_placement -verbose
