@@ -66,7 +66,7 @@ signoff-run:
 	$(SIGNOFF) -j $(JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # project checks on the final netlist and database
-project-checks: scan-sim bist-sim reset-sim utilization clock-trunks em signal-layers
+project-checks: scan-sim scan-capture bist-sim reset-sim utilization clock-trunks em signal-layers
 
 # netlist simulations of the final netlist: every scan chain shifted at 40 ns,
 # one capture against the RTL, and both March tests on the 13 SRAMs over SPI
@@ -80,10 +80,6 @@ scan-sim:
 	  --work build/checks/scan_sim_self
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(NETLIST) --chains $(CHAINS) --work build/checks/scan_sim
 
-# A listed miss: 24 of the 7,750 compared flops differ from the RTL on run
-# signoff-6's netlist. The one traced is fed by an RTL register that synthesis
-# merged away, which keeps its reset value in the RTL simulation
-# (runs/netlist-sim.rst).
 scan-capture:
 	$(PYTHON) scripts/scan_shift_sim.py --self-test --capture --netlist $(NETLIST) --chains $(CHAINS) \
 	  --work build/checks/scan_capture_self

@@ -281,6 +281,12 @@ opt_clean
 write_json {before}
 opt -full
 opt -full
+techmap
+opt -fast -full
+abc
+opt -fast
+abc
+opt -fast
 write_json {after}
 """
 
@@ -305,6 +311,31 @@ def flop_bits(path):
     return module, drivers, netbits
 
 
+def merged_bits(path, netbits):
+    # RTL register bits that share one flop after the bit-level passes
+    module = json.loads(Path(path).read_text())["modules"]["strait_brf"]
+    flops = set()
+    for data in module["cells"].values():
+        if "dff" in data["type"].lower():
+            flops.update(bit for bit in data["connections"]["Q"] if isinstance(bit, int))
+    shared = {}
+    constants = {}
+    for name, net in module["netnames"].items():
+        for index, bit in enumerate(net["bits"]):
+            key = (name, index + net.get("offset", 0))
+            if key not in netbits:
+                continue
+            if bit in flops:
+                shared.setdefault(bit, set()).add(netbits[key])
+            elif isinstance(bit, str):
+                constants[netbits[key]] = bit
+    groups = {}
+    for members in shared.values():
+        for member in members:
+            groups.setdefault(member, set()).update(members)
+    return {member: sorted(members) for member, members in groups.items()}, constants
+
+
 def rtl_inventory(work, root):
     files = [str(path) for path in rtl_files(root)]
     before, after = work / "rtl_before.json", work / "rtl_after.json"
@@ -317,18 +348,8 @@ def rtl_inventory(work, root):
     netbits = {key: owners[0] for key, owners in netbits.items() if len(owners) == 1}
     memories = {name: (data["width"], data["size"], data.get("start_offset", 0))
                 for name, data in module.get("memories", {}).items() if not name.startswith("$")}
-    # registers that synthesis may merge share one bit after opt
-    survivors = {}
-    for key, owners in flop_bits(after)[2].items():
-        if key in netbits:
-            for owner in owners:
-                survivors.setdefault(owner, set()).add(netbits[key])
-    groups = {}
-    for members in survivors.values():
-        for member in members:
-            groups.setdefault(member, set()).update(members)
-    groups = {member: sorted(members) for member, members in groups.items()}
-    return drivers, netbits, memories, groups
+    groups, constants = merged_bits(after, netbits)
+    return drivers, netbits, memories, groups, constants
 
 
 def rtl_names(chains, netbits, memories):
@@ -360,6 +381,21 @@ def rtl_names(chains, netbits, memories):
             driver, bit = netbits[(base, indices[0] if indices else 0)]
             names[key] = (driver, None, bit, inverted)
     return names
+
+
+def stand_ins(names, groups):
+    # RTL register bits with no flop of their own take the value of the flop
+    # that synthesis merged them into
+    own = {(base, bit) for base, word, bit, _ in names.values() if word is None}
+    shared, missing = {}, {}
+    for members in sorted({tuple(members) for members in groups.values()}):
+        absent = [member for member in members if member not in own]
+        present = [member for member in members if member in own]
+        if absent and present:
+            number = len(missing)
+            missing[number] = absent
+            shared.update((member, number) for member in present)
+    return shared, missing
 
 
 RTL_TESTBENCH = """
@@ -420,7 +456,7 @@ endmodule
 """
 
 
-def rtl_capture(work, root, chains, plan, names, groups, drivers, memories, douts):
+def rtl_capture(work, root, chains, plan, names, shared, missing, drivers, memories, douts):
     # RTL state after the capture edge, for every chain flop the RTL names
     targets = {}
     for (index, position), (base, word, bit, inverted) in names.items():
@@ -428,7 +464,8 @@ def rtl_capture(work, root, chains, plan, names, groups, drivers, memories, dout
         if word is not None:
             targets.setdefault((base, word), {})[bit] = value
             continue
-        for alias, alias_bit in groups.get((base, bit), [(base, bit)]):
+        targets.setdefault((base, None), {})[bit] = value
+        for alias, alias_bit in missing.get(shared.get((base, bit)), []):
             targets.setdefault((alias, None), {})[alias_bit] = value
     declarations, checks, deposits, reads = [], [], [], []
     numbers = {}
@@ -497,14 +534,32 @@ def run_netlist(netlist, chains, work, root, capture=True):
         raise SimError(f"netlist {netlist} not found")
     work.mkdir(parents=True, exist_ok=True)
     plan = Plan(chains)
-    names = {}
+    names, shared, missing = {}, {}, {}
     if capture:
-        drivers, netbits, memories, groups = rtl_inventory(work, root)
+        drivers, netbits, memories, groups, constants = rtl_inventory(work, root)
         names = rtl_names(chains, netbits, memories)
+        shared, missing = stand_ins(names, groups)
+        own = {(base, bit) for base, word, bit, _ in names.values() if word is None}
+        merged = {member for members in missing.values() for member in members}
+        held = sorted({base for base, bit in set(netbits.values()) - own - merged - set(constants)})
+        print(f"RTL register bits without a flop of their own: {len(merged)} loaded from the flop they merged into "
+              f"({len(missing)} groups, {len(shared)} flops loaded alike), {len(set(constants) - own)} constant, "
+              f"{len(set(netbits.values()) - own - merged - set(constants))} held at reset ({', '.join(held)})")
+
+    # every flop of a merged group carries one value
+    common = random.Random(0x6E26)
+    group_values = [common.getrandbits(1) for _ in missing]
     for index, chain in enumerate(chains):
         stream = random.Random(0xCA97 + index)
-        plan.load(index, [stream.getrandbits(1) if (index, position) in names else 0
-                          for position in range(len(chain))])
+        values = []
+        for position in range(len(chain)):
+            value = stream.getrandbits(1) if (index, position) in names else 0
+            if (index, position) in names:
+                base, word, bit, inverted = names[(index, position)]
+                if word is None and (base, bit) in shared:
+                    value = group_values[shared[(base, bit)]] ^ int(inverted)
+            values.append(value)
+        plan.load(index, values)
     stimulus_path = work / "stimulus.hex"
     stimulus_path.write_text("".join(f"{word:03x}\n" for word in plan.words()))
     begin = time.monotonic()
@@ -514,7 +569,7 @@ def run_netlist(netlist, chains, work, root, capture=True):
     captured = [[None] * len(chain) for chain in chains]
     if capture:
         begin = time.monotonic()
-        captured = rtl_capture(work, root, chains, plan, names, groups, drivers, memories, douts)
+        captured = rtl_capture(work, root, chains, plan, names, shared, missing, drivers, memories, douts)
         total = sum(len(chain) for chain in chains)
         print(f"RTL capture built and simulated in {time.monotonic() - begin:.0f} s: {len(names)} of {total} "
               f"flops named by the RTL and compared, {total - len(names)} loaded with their reset value and not compared")
@@ -563,22 +618,50 @@ def broken_copy(netlist, chains, path):
     return [5]
 
 
-def capture_copy(netlist, chains, path):
-    # a flop of chain 3 captures another flop's functional input
+def compared_flops(chains, root, work):
+    # chain flops that the capture compares, and those that stand for merged bits
+    work.mkdir(parents=True, exist_ok=True)
+    drivers, netbits, memories, groups, constants = rtl_inventory(work, root)
+    names = rtl_names(chains, netbits, memories)
+    shared, missing = stand_ins(names, groups)
+    merged = {key: missing[shared[(base, bit)]] for key, (base, word, bit, _) in names.items()
+              if word is None and (base, bit) in shared}
+    return names, merged
+
+
+def inverted_copy(netlist, chains, path, index, position, reason):
+    # the flop captures the inverse of its functional input
+    instance = chains[index][position][0]
     text = Path(netlist).read_text()
-    first, second = chains[3][10][0], chains[3][20][0]
-    connections = []
-    for instance in (first, second):
-        start, end = instance_span(text, instance, netlist)
-        match = re.search(r"\.D\(([^()]*)\)", text[start:end])
-        if not match:
-            raise SimError(f"instance {instance} has no D connection")
-        connections.append((start + match.start(1), start + match.end(1), match.group(1)))
-    (a_start, a_end, a_net), (b_start, b_end, b_net) = sorted(connections)
-    text = text[:a_start] + b_net + text[a_end:b_start] + a_net + text[b_end:]
+    start, end = instance_span(text, instance, netlist)
+    match = re.search(r"\.D\(([^()]*)\)", text[start:end])
+    if not match:
+        raise SimError(f"instance {instance} has no D connection")
+    line = text.rfind("\n", 0, start) + 1
+    inverter = (f" wire selftest_inverted_d;\n"
+                f" sg13g2_inv_1 selftest_inverter (.A({match.group(1)}), .Y(selftest_inverted_d));\n")
+    text = (text[:line] + inverter + text[line:start + match.start(1)] + "selftest_inverted_d"
+            + text[start + match.end(1):])
     Path(path).write_text(text)
-    print(f"self-test: swapped the functional inputs of {first} and {second} (chain 3)")
-    return [3]
+    print(f"self-test: inverted the functional input of {instance} (chain {index}){reason}")
+    return [index]
+
+
+def capture_copy(netlist, chains, path, names, merged):
+    # a compared flop of chain 3
+    positions = [position for index, position in sorted(names) if index == 3]
+    if len(positions) < 11:
+        raise SimError("chain 3 has too few compared flops")
+    return inverted_copy(netlist, chains, path, 3, positions[10], "")
+
+
+def merged_copy(netlist, chains, path, names, merged):
+    # a compared flop that stands for RTL register bits merged into it
+    if not merged:
+        raise SimError("no chain flop stands for a merged RTL register bit")
+    index, position = sorted(merged)[len(merged) // 2]
+    mates = ", ".join(f"{name}[{bit}]" for name, bit in merged[(index, position)])
+    return inverted_copy(netlist, chains, path, index, position, f", which also stands for {mates}")
 
 
 def main():
@@ -599,7 +682,9 @@ def main():
         if args.self_test:
             cases = [("swapped", swapped_copy, False), ("broken", broken_copy, False)]
             if capture:
-                cases.append(("capture", capture_copy, True))
+                compared = compared_flops(chains, root, work / "inventory")
+                cases.append(("capture", lambda *paths: capture_copy(*paths, *compared), True))
+                cases.append(("merged", lambda *paths: merged_copy(*paths, *compared), True))
             for name, make_copy, with_capture in cases:
                 copy = work / name / "netlist.v"
                 copy.parent.mkdir(parents=True, exist_ok=True)
