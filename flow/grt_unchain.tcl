@@ -44,18 +44,10 @@ repair_antennas -ratio_margin 30 -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
-# slew and capacitance of the nets that took diodes
-# Parasitics after the antenna repair's own incremental routes stopped the
-# stage (EST-0104, inconsistent parasitics state), so a full route comes first.
-route_again post_antennas
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-detailed_placement
-check_placement -verbose
-route_again post_diodes
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_final.log
-
-report_worst_slack -max
-report_worst_slack -min
+# The antenna repair leaves the parasitics estimator unusable in this session
+# (EST-0104 from estimate_parasitics, after a full route too), so the slew and
+# capacitance of the nets that took diodes are repaired in the eco stage on
+# extracted parasitics.
 
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
