@@ -44,3 +44,5 @@ signoff-7c,TopMetal1 straps at 75.6 um and no slew margins at placement,-0.710,-
 signoff-7d,global route on with congestion then without horizontal derating,,,,0,,,53.7,"0 overflow without the 5% derating on Metal3 and Metal5, but the stock incremental route after repair_design ran over 15 minutes twice and dropped the trunk rule"
 signoff-7,global-route repair in a session of full routes,-1.756,-28.4,-0.164,59,,,53.7,"not finished: setup repair at global route to -1.756 ns against a 0.3 ns margin (out_pix[0]); 58 to 59 overflows in the band store's channels after it, trunk rule dropped on two nets; stopped in antenna repair (full routes of 18 minutes); the channel between strips 2 and 0 went from 41.6% to 54.7% density"
 signoff-8a,partial blockages at 45% in the channels between stacked SRAMs,,,,,,,,"stopped at detailed placement (DPL-0036); reverted"
+signoff-8b,120 um pin channels and capture registers at the sensor pads,-0.550,-3.892,0.064,0,,,,"placed congestion 0 overflow; tree stage clk -0.550 ns and sens_clk +1.263 ns at slow, hold met (+0.064 fast); global route 0 overflow through every repair, 0 antenna nets after three rounds; stopped at EST-0104 after the antenna repair"
+signoff-8c,a full route after the antenna repair,,,,0,,,,"stopped at EST-0104 again in the estimate after the full route; the stage now ends after the antenna repair"
