@@ -57,6 +57,25 @@ foreach net [$block getNets] {
 }
 puts "eco: $clock_nets clock nets left alone"
 
+# The resizer stops (RSZ-3006) when it would buffer a net with a load on a
+# dont_touch cell, such as the scan enable at a clock gate's SCE pin, so the
+# data inputs of the tree's cells stay as they are too.
+set held_nets 0
+foreach inst [$block getInsts] {
+  if { ![$inst isDoNotTouch] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { [$iterm isInputSignal] && $net != "NULL" && [$net getSigType] != "CLOCK" && ![$net isDoNotTouch] } {
+      $net setDoNotTouch 1
+      puts "eco: [$net getName] held, a load of [$inst getName]"
+      incr held_nets
+    }
+  }
+}
+puts "eco: $held_nets data nets into the tree's cells left alone"
+
 # Electrical limits, then setup at the slow corner
 # A net that the repair adds has no parasitics before it is routed, and
 # fanout buffers chosen on that basis drove up to 0.7 pF once routed (a buf_1

@@ -1,0 +1,94 @@
+Run signoff-8: 120 um pin channels
+==================================
+
+Run signoff-8 is ``make signoff JOBS=12 SIGNOFF_ARGS=--record`` in a fresh
+clone of the repository, at commit d411573 for the flow and with the later
+commits changing only checks and documents. It carries the floorplan fix for
+the congestion that stopped run signoff-7, and it is the first run since
+signoff-6 to reach detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Commit
+     - Ended
+     - What it showed
+   * - signoff-8a
+     - c3f34fe
+     - detailed placement, DPL-0036
+     - partial blockages at 45% in the store's channels became 16,539 dummy
+       instances in global placement; reverted
+   * - signoff-8b
+     - f4078c1
+     - global route, EST-0104
+     - the 120 um channels routed with no overflow through every repair, and
+       the antenna repair left no net over the ratio; the parasitics estimate
+       after the antenna repair stopped the stage
+   * - signoff-8c
+     - d0665b5
+     - global route, EST-0104
+     - a full route after the antenna repair did not clear the estimator's
+       state, so the stage now ends after the antenna repair
+   * - signoff-8
+     - d411573
+     - see below
+     -
+
+Channels
+--------
+
+The store's rows 1 and 2 face each other across one pin channel, as do rows
+3 and 4, so each channel carries the pins of four SRAMs. At 80 um it had 40 um
+of rows between the halos, which the repair buffers of run signoff-7 filled to
+54.7%. The channels are now 120 um, with 80 um of rows, and the store grows by
+80 um into the receiver's band above it. The die and the core keep their
+size.
+
+The placer fills the wider channels to its target density as well (65.3% of
+the rows between strips 2 and 0, 66.3% between strips 6 and 4), but the
+channel has twice the horizontal tracks, and global route now has room:
+
+.. code-block:: text
+
+   placed (make congestion)    Total  5251685  654758  12.47%  0 / 0 / 0   48 s
+   after setup repair          Total  4793220  672270  14.03%  0 / 0 / 0
+   after hold repair           Total  4793220  672592  14.03%  0 / 0 / 0
+
+No net lost the trunk rule (no GRT-0273), and each full route took about a
+minute, against 18 in signoff-7.
+
+Timing before detailed routing
+------------------------------
+
+The sensor capture registers now start in front of their pads, and the tree
+stage reads ``sens_clk`` at +1.263 ns (-0.594 in signoff-7), with hold met at
+both corners. The global-route stage's setup repair inserted 505 buffers and
+resized 513 cells, and its hold repair fixed 44 endpoints. The flow's
+two-corner view ends that repair on ``out_pix[2]`` (-1.623 ns against the
+0.3 ns margin), a misreading of the forwarded clock (runs/out-clk.rst). Read
+on the stage's database one corner at a time with ``func`` constraints and
+propagated clocks, with global-route parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup, worst and total
+     - Hold, worst
+   * - slow
+     - -0.526 ns, -7.63 ns (about 30 endpoints)
+     - +0.237 ns
+   * - fast
+     - met (+2.207 ns)
+     - +0.081 ns
+
+The worst setup paths are the correlator's divider
+(``u_peak.which`` into ``u_peak.remainder``, 40 gates) and the receiver's
+write data into the correlator's column sampler, which crosses the chip from
+the west edge and carries a hold buffer and a delay cell near its start:
+
+.. code-block:: text
+
+     3    0.106    0.675    1.089    4.614 ^ hold46589/X (sg13g2_dlygate4sd3_1)
+                                    -0.509   slack (VIOLATED)   u_core.u_corr.u_colsamp.ws_wdata[46]/D
