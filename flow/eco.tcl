@@ -92,8 +92,20 @@ unset_dont_use $small_buffers
 # As at the tree stage, the divided clocks keep the hold repair that each
 # corner had alone there. Both corners loaded, they would take the slow
 # latency up to the divider at the fast corner too.
+# Scan links into clk_div2 registers are the exception. After routing, the
+# one from cap_pix[13] into out_sof_q missed hold by 0.092 ns at the fast
+# corner alone (run signoff-8), and their setup is a full clk cycle with over
+# 3 ns to spare, or the 40 ns shift cycle, so the two-corner view's excess
+# delay costs nothing there.
 set_false_path -hold -from [get_clocks {clk_div2 out_clk}]
-set_false_path -hold -to [get_clocks {clk_div2 out_clk}]
+set_false_path -hold -to [get_clocks out_clk]
+set divided_data {}
+foreach pin [all_registers -clock [get_clocks clk_div2] -data_pins] {
+  if { [get_property $pin lib_pin_name] ne "SCD" } {
+    lappend divided_data $pin
+  }
+}
+set_false_path -hold -to $divided_data
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 report_state "after hold repair"
 
@@ -142,7 +154,7 @@ foreach net [$block getNets] {
     if { [$net getSigType] == "CLOCK" } {
       error "eco: clock net $name changed"
     }
-    puts $lengths [format "%s %.2f" $name [expr { [[$net getWire] getLength] / double($dbu) }]]
+    puts $lengths [format "%s %.2f" $name [wire_length [$net getWire]]]
     odb::dbWire_destroy [$net getWire]
     incr changed
   }

@@ -84,3 +84,23 @@ proc extract_to { spef } {
   extract_parasitics -ext_model_file $::env(BRF_RCX_RULES)
   write_spef $spef
 }
+
+# Routed length of a net's wire in um. dbWire's own getLength comes back as
+# a pointer in Tcl, so the path segments are summed.
+proc wire_length { wire } {
+  set total 0
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $paths begin $wire
+  while { [$paths getNextPath $path] } {
+    while { [$paths getNextShape $path_shape] } {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if { ![$shape isVia] } {
+        set total [expr { $total + abs([$shape getDX] - [$shape getDY]) }]
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $paths
+  return [expr { $total / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
+}

@@ -49,7 +49,7 @@ set total_after 0.0
 foreach line [split [string trim [read $before_file]] "\n"] {
   lassign $line name length
   set net [$block findNet $name]
-  set after [expr { $net == "NULL" || [$net getWire] == "NULL" ? 0.0 : [[$net getWire] getLength] / double($dbu) }]
+  set after [expr { $net == "NULL" || [$net getWire] == "NULL" ? 0.0 : [wire_length [$net getWire]] }]
   puts $table [format "%s %.2f %.2f" $name $length $after]
   set total_before [expr { $total_before + $length }]
   set total_after [expr { $total_after + $after }]
