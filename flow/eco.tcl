@@ -83,6 +83,20 @@ puts "eco: $held_nets data nets into the tree's cells left alone"
 # buf_4 and up, and setup repair only sizes cells and swaps pins.
 set small_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2 */sg13g2_dlygate*}]
 set_dont_use $small_buffers
+
+# A register sized up moves its clock pin, and the clock leaf net would need
+# a new route (clknet_leaf_347_clk_core_regs in run signoff-8), so no
+# sequential cell is resized here.
+set sequential {}
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    if { [$master isSequential] && [$master getType] == "CORE" } {
+      lappend sequential [$master getName]
+    }
+  }
+}
+set_dont_use [get_lib_cells [lmap name $sequential { string cat */ $name }]]
+puts "eco: [llength $sequential] sequential cells kept at their size"
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -verbose
 report_state "after setup repair"

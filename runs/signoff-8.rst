@@ -92,3 +92,38 @@ the west edge and carries a hold buffer and a delay cell near its start:
 
      3    0.106    0.675    1.089    4.614 ^ hold46589/X (sg13g2_dlygate4sd3_1)
                                     -0.509   slack (VIOLATED)   u_core.u_corr.u_colsamp.ws_wdata[46]/D
+
+Detailed route
+--------------
+
+Detailed routing took 68 minutes at 14 threads and ended with no marker:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 68534.     (iteration 0)
+   [INFO DRT-0199]   Number of violations = 2290.      (iteration 3)
+   [INFO DRT-0199]   Number of violations = 0.         (iteration 12)
+   Total wire length = 4981215 um.
+   Total number of vias = 624199.
+
+Read one corner at a time on the routed database before the eco stage
+(``5_3_fillcell.odb`` with the eco stage's own extraction), in ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup, worst and total
+     - Hold, worst
+   * - slow
+     - -0.659 ns, -3.90 ns (``u_lane1.s0_p11[4]``)
+     - +0.028 ns
+   * - fast
+     - met
+     - -0.092 ns (``cap_pix[13]`` into ``out_sof_q``/SCD), -0.016 ns
+       (a collar's BIST address into the coefficient SRAM)
+
+Against signoff-6 (core setup -1.346 ns and hold -0.481 ns after its eco
+stage), the route stage now loses little: setup went from -0.526 ns at global
+route to -0.659 ns, where signoff-6's route lost 1.83 ns. The target of
+-0.10 ns before any eco is not met.
