@@ -24,25 +24,10 @@ detailed_route {*}$route_args
 orfs_write_db $out_dir/5_4_eco_routed.odb
 
 # Antennas
-# The fillers come out for the diodes (DPL-0036 with them in the rows), and
-# the router then connects the diodes.
-if { [check_antennas -report_file ${reports}_antennas_before.log] } {
-  # The repair stops (ODB-0373) at a diode for a dont_touch net, and the
-  # eco's hold on the clock nets ends with its own repair, so the antenna
-  # repair may reach every net.
-  foreach net [[ord::get_db_block] getNets] {
-    $net setDoNotTouch 0
-  }
-  foreach inst [[ord::get_db_block] getInsts] {
-    $inst setDoNotTouch 0
-  }
-  remove_fillers
-  repair_antennas
-  filler_placement $::env(FILL_CELLS)
-  check_placement
-  global_connect
-  detailed_route {*}$route_args
-}
+# The eco route is not followed by an antenna repair. In run signoff-8 the
+# repair after it put 212 diodes on 135 nets, and detailed routing then
+# refused the repaired guides (DRT-0352, input route guides are congested).
+# The nets over the ratio are reported and stay open.
 check_antennas -report_file ${reports}_antennas.log
 if { ![design_is_routed] } {
   error "eco: the design has unrouted nets"

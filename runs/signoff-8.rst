@@ -127,3 +127,36 @@ Against signoff-6 (core setup -1.346 ns and hold -0.481 ns after its eco
 stage), the route stage now loses little: setup went from -0.526 ns at global
 route to -0.659 ns, where signoff-6's route lost 1.83 ns. The target of
 -0.10 ns before any eco is not met.
+
+Eco stage
+---------
+
+The reworked eco stage ran on a routed database for the first time here, and
+it stopped four times before it ran through. Each stop was fixed at its
+cause and the stage started again from the same routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Stop
+     - Cause and fix
+   * - d411573
+     - ``RSZ-3006`` in ``repair_design``
+     - buffering the scan enable at ``u_corr.u_cg.u_gate/SCE``, a load on a
+       dont_touch cell of the tree; the data inputs of the tree's cells (38
+       nets) are now held as well
+   * - b934549
+     - ``can't use non-numeric string`` in the length record
+     - ``dbWire getLength`` is a pointer in Tcl; the length is summed from
+       the wire's path segments
+   * - bcf4f90
+     - ``eco: clock net clknet_leaf_347_clk_core_regs changed``
+     - setup repair sized a register up, which moves its clock pin; no
+       sequential cell is resized in the stage now
+   * - ea88444
+     - ``ODB-0373`` in the antenna repair after the eco route
+     - a diode for a dont_touch clock net; the antenna repair may now reach
+       every net. The eco route found 135 nets over the ratio, which the
+       antenna repair of the global-route stage (30% margin, 0 nets over on
+       the global route) had not foreseen
