@@ -2,8 +2,9 @@ Run signoff-8: 120 um pin channels
 ==================================
 
 Run signoff-8 is ``make signoff JOBS=12 SIGNOFF_ARGS=--record`` in a fresh
-clone of the repository, at commit d411573 for the flow and with the later
-commits changing only checks and documents. It carries the floorplan fix for
+clone of the repository. The stages through detailed routing ran at commit
+d411573, and the eco stage and everything after it at commit e43901b, whose
+changes against d411573 touch only the eco stage, checks and documents. It carries the floorplan fix for
 the congestion that stopped run signoff-7, and it is the first run since
 signoff-6 to reach detailed routing.
 
@@ -160,3 +161,97 @@ cause and the stage started again from the same routed database:
        every net. The eco route found 135 nets over the ratio, which the
        antenna repair of the global-route stage (30% margin, 0 nets over on
        the global route) had not foreseen
+   * - 832fc58
+     - ``DRT-0352`` (input route guides are congested)
+     - the antenna repair put 212 diodes on the 135 nets, and detailed
+       routing refused its guides; the stage now ends with the eco route and
+       reports the nets over the ratio, which stay open
+
+Sign-off and project checks
+---------------------------
+
+After the final stage, ``make signoff-run SIGNOFF_ARGS=--record`` and ``make
+project-checks``, which ``make signoff`` runs one after the other, ran side by
+side in the clone. ``make em`` then stopped because the sign-off's ``ir``
+check had not yet written its currents, and it ran again once the sign-off
+had ended. The layout checks pass:
+
+.. code-block:: text
+
+   PASS  grid         11 of 11 items passed, 1898 s
+   PASS  drc          3 of 3 items passed, 1918 s
+   PASS  macros       15 of 15 items passed, 1952 s
+   PASS  power        5 of 5 items passed, 2054 s
+   PASS  lvs          27 of 27 items passed, 2112 s
+
+The project checks on the final netlist and database:
+
+.. code-block:: text
+
+   SCAN SHIFT PASS: 8 chains, shift
+   SCAN SHIFT PASS: 8 chains, shift and capture against the RTL
+   BIST SIM PASS: 14N and March X on 13 SRAMs at 7.5 ns, started and read over SPI
+   RESET XSIM PASS: out_valid, out_sof, out_clk, spi_miso known from reset onwards
+   UTILIZATION PASS
+   CLOCK TRUNKS PASS
+
+``make em`` fails: 19 Metal1 rail segments over 35% of DCCURRENTDENSITY,
+worst 0.566 mA/um against 0.350 in the channel between the store's rows 3 and
+4 (y 1406 um). ``make signal-layers`` passes.
+
+The sign-off's verdict, as printed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL strait_brf (not signed off): 23 passed; failed: slack, clocks, electrical, exceptions; open: routing, antenna; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - signoff-6
+     - signoff-8
+   * - setup, slow (``func``)
+     - -5.057 ns (chain heads), core -1.346 ns
+     - -1.270 ns, 25 endpoints
+   * - setup, typical and fast
+     - -1.790 and -0.060 ns
+     - met
+   * - recovery, slow
+     - -0.203 ns
+     - met (+0.973 ns)
+   * - ``spi_miso`` in ``shift``
+     - -0.145 ns
+     - met (+0.983 ns)
+   * - hold, fast (``func``)
+     - -0.481 ns, 53 endpoints
+     - -0.250 ns, 36 endpoints
+   * - slew and capacitance, slow
+     - 113 and 67 pins
+     - 2 and 1 pins
+   * - clock pin slew, typical
+     - met
+     - 7 pins over 150 ps (193.66 ps)
+   * - antenna nets
+     - 23
+     - 135
+   * - clock trunks
+     - fail
+     - pass
+   * - EM segments over 35%
+     - 17
+     - 19
+
+Several pending rows of signoff-6 had nothing left to fail and the sign-off
+asked for their removal; signoff/pending now holds the rows of this run. The
+exceptions check found the four 40 ns scan-data bounds across the sensor and
+SPI domains' edges matching no path, since this run's chains cross no such
+edge through a scan input.
+
+What was not done
+-----------------
+
+The antenna repair after the eco route is out of the stage; the remaining
+setup loss of the eco route, the two hold links, the clock pin slew and the
+EM rows are not analysed beyond the lines above. ``signoff run --release``
+and ``make handoff`` did not run on this database.

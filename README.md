@@ -10,8 +10,9 @@ chip has 13 SRAMs and 82 pads on an L-shaped core.
 
 ![routed layout](runs/routed.png)
 
-The picture is of a routed database from before the eco stage; it was not drawn
-again from run signoff-6, and run signoff-7 did not reach a final database.
+The picture is of the final database of run signoff-8 (drawn by `make -f
+flow/Makefile routed-picture`). The notch at the north-east corner is kept
+free for the analog block.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports, registers and pads in [doc/interface.rst](doc/interface.rst), the
@@ -20,49 +21,48 @@ review findings in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-Figures come from the runs named; the routed chip's come from run signoff-6
-(commit 09cb2ef, runs/signoff-6.rst), whose stages up to the route are those
-of run signoff-4, `make signoff` from a clean checkout of commit ed18413. Run
-signoff-7 (commit e404ba4, runs/signoff-7.rst) carries the closure fixes below
-but stopped before the sign-off, so no routed figure comes from it yet.
+The chip is not signed off. The routed chip's figures come from run
+signoff-8 (runs/signoff-8.rst), `make chip` from a clean clone with its
+stages through detailed routing at commit d411573 and the eco stage and
+everything after it at commit e43901b, followed by the sign-off run and the
+project checks. The functional figures come from the runs named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Frame accepted (first pixel in to last pixel stored) | at most 87,400 cycles | 87,381 | bench `workload`, `FIGURE frame_cycles` |
 | Drain (last input pixel to last binned pixel, at the pads) | at most 2,100 cycles | 1,405 | bench `workload`, `FIGURE drain_cycles` |
 | Bands refit in a frame | at least 26 | 26 | bench `workload`, `FIGURE refit_bands` |
-| Bench runs | all pass | 16 of 16 items | run signoff-4 (`bench`) |
-| Bench runs on gates (synthesis and final netlists) | all pass | 22 of 22 | run signoff-4 (`gatesim`) |
+| Bench runs | all pass | 16 of 16 items | run signoff-8 (`bench`) |
+| Bench runs on gates (synthesis and final netlists) | all pass | 22 of 22 | run signoff-8 (`gatesim`) |
 | Line and branch coverage | at least 90% | 97.6% and 96.3% | `make coverage` (in CI) |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 16 of 20 | runs/mutants.rst, run signoff-4 |
-| Cell instances | about 62,600 logic cells (sign-off's bar 1.5 times) | 62,562 logic cells without the ABC buffers, 131,738 with them (8,460 flops) | run signoff-4 (`size` passes) |
-| Utilization of the L | 53% at RTL freeze (at most 54%) | 53.06% at freeze, 53.46% after stitching; 53.7% placed with the fitted parasitics | runs/place-7.rst, run signoff-4 (`make utilization`), run signoff-7 (`make check-place`) |
-| Scan chains | 8 of equal length, shift through every chain | 8 of 1,057 or 1,058 flops, shift simulation passes on the final netlist | runs/route-1.rst, run signoff-4 (`make scan-sim`) |
-| Output registers beside their pads (DR-8) | beside the pad | 55 to 76 um from the pad pin, two at 111 and 171 um; `out_clk` 68 um | runs/route-1.rst |
-| Global-route overflow | none | 0 | runs/route-2.rst, run signoff-4 |
-| Detailed-route violations, opens | none | 74 router markers after the route stage; 0 markers and no open net after the eco stage | run signoff-6 |
-| Setup after routing, `func` slow / typical / fast | no negative slack | -5.057 / -1.790 / -0.060 ns on the chain heads' scan inputs (bound scoped since, see Status); core paths -1.346 ns (run_x), recovery -0.203 ns (1) at slow | run signoff-6 |
-| Setup after routing, `shift` | no negative slack | `spi_miso` output -0.145 ns at slow, the rest met | run signoff-6 |
-| Hold after routing | no negative slack | -0.481 ns at fast (53 endpoints in `func`), -0.413 ns at slow, on store-buffer scan paths | run signoff-6 |
-| Clock pin slew at typical | at most 150 ps | met | run signoff-6 |
-| Power on the workload's busy window | | 175.6 mW | run signoff-6 |
-| Static IR drop per rail | at most 1.6% | VDD 1.37% (16.5 mV), VSS 1.17% (14 mV) | run signoff-4 (`ir`) |
-| Supply current density | at most 35% of DCCURRENTDENSITY | 17 cell supply pin segments on Metal1 over it | run signoff-6 (`make em`) |
-| Clock trunks | twice minimum width, current within 35% | fail: clk_core 0.20 um on Metal3 (pass in run signoff-4, with the rule that left nets open) | run signoff-6 (`make clock-trunks`) |
-| DRC, LVS, antennas | clean | DRC (main rules) and LVS pass; 23 antenna nets | run signoff-6 |
-
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 16 of 20 | runs/mutants.rst, run signoff-8 (`mutants` passes) |
+| Cell instances | about 62,600 logic cells (sign-off's bar 1.5 times) | 62,562 logic cells without the ABC buffers (8,460 flops) | run signoff-4, `size` passes in run signoff-8 |
+| Utilization of the L | 53% at RTL freeze (at most 54%) | `make utilization` passes | run signoff-8 |
+| Scan chains | 8 of equal length, shift through every chain, capture as the RTL | 8 of 1,057 or 1,058 flops; shift and capture against the RTL pass on the final netlist (7,750 flops compared) | run signoff-8 (`make scan-sim`, `make scan-capture`) |
+| Global-route overflow | none | 0, through every repair | run signoff-8 |
+| Detailed-route violations, opens | none | 0 markers after the route stage and after the eco route; DRC and LVS pass | run signoff-8 |
+| Setup after routing, `func` and `bist`, slow / typical / fast | no negative slack | -1.270 ns at slow (`u_lane0.s0_p01[3]`, from the warp evaluator); met at typical (+1.533) and fast (+2.261) | run signoff-8 |
+| Setup after routing, `shift` | no negative slack | met at every corner (`spi_miso` +0.983 ns at slow) | run signoff-8 |
+| Recovery and removal | no negative slack | met (recovery +0.973 ns at slow) | run signoff-8 |
+| Hold after routing | no negative slack | -0.250 ns at fast on the scan link into `out_sof_q` (`func`, `bist`); -0.125 ns slow and -0.240 ns fast on a store scan link (`shift`) | run signoff-8 |
+| Static IR drop per rail | at most 1.6% | `ir` passes | run signoff-8 |
+| Supply current density | at most 35% of DCCURRENTDENSITY | 19 cell supply pin segments on Metal1 over it, worst 0.566 mA/um against 0.350 | run signoff-8 (`make em`) |
+| Clock trunks | twice minimum width, current within 35% | pass | run signoff-8 (`make clock-trunks`) |
+| Antennas | no net over the ratio | 135 nets over after the eco route | run signoff-8 |
+| Signal layers | no signal wire above Metal5 | pass | run signoff-8 (`make signal-layers`) |
 
 ## Status
 
-The chip is not signed off (SIGNOFF FAIL in run signoff-6, the last whole
-sign-off run). The RTL is frozen (see the specification); one change since,
-with its reason in the specification's Modes section and the commit: the
-flops and clock gates take `scan_en` AND `test_mode`. Run signoff-4 was the
-first `make signoff` from a clean checkout in one invocation (commit ed18413,
-2 h 27 min at 12 jobs); the routed chip's figures come from signoff-6 (commit
-09cb2ef), and its misses stand in signoff/pending. Run signoff-7 (commit
-e404ba4) carries the closure fixes listed under Closed and was stopped in
-the global-route stage; runs/runs.csv lists every flow run.
+The chip is not signed off. Run signoff-8 is the first whole sign-off run
+since signoff-6. Every layout check except antennas passes (DRC, LVS, grid,
+IR, macros, power), as do the bench, gate-level runs, crossings, equivalence
+and mutants, and the project checks other than EM. What fails is setup at the
+slow corner, hold on two scan links, antennas after the eco route, and supply
+current density on Metal1 rails. Each is listed in signoff/pending with the
+run that gave its figure. The RTL is frozen (see the specification); one
+change since, with its reason in the specification's Modes section and the
+commit: the flops and clock gates take `scan_en` AND `test_mode`.
+runs/runs.csv lists every flow run.
 
 Closed:
 
@@ -82,6 +82,24 @@ Closed:
   shift cycle, so the chain heads' scan inputs no longer meet the 7.5 ns
   bound (the -5.057 ns of run signoff-6; checked on signoff-6's netlist, where
   they now have 27.4 ns or more).
+- Congestion in the band store: the pin channels between facing SRAM rows
+  are 120 um (80 um in the plan), and global route has no overflow through
+  every repair, with no net losing the trunk rule (runs/signoff-8.rst).
+- Sensor inputs: the capture registers start in front of their pads, and the
+  shift-mode hold chain no longer costs `func` setup (`sens_clk` +0.803 ns at
+  slow on the routed database of run signoff-8, -0.594 ns at the tree stage of
+  signoff-7).
+- The eco stage runs through on a routed database in one round, sizes in
+  place, leaves every clock net and register as routed and records the
+  rerouted length (53,330 um before, 43,018 um after, on 133 nets in run
+  signoff-8).
+- The scan capture check compares all 7,750 RTL-named flops; the 24 to 29
+  that differed were RTL bits that synthesis merged into another flop, which
+  the comparison now loads alike (runs/netlist-sim.rst). It is one of the
+  project checks.
+- Recovery into the `out_clk` register and `spi_miso` in `shift`: met in run
+  signoff-8 (+0.973 ns and +0.983 ns at slow), with the `spi_miso` register
+  beside its pad. The clock trunks pass `make clock-trunks`.
 - Layer parasitics fitted to the routed extraction (runs/route-loss.rst): the
   platform's capacitance was 10 to 60% low and cost 1.57 of the 1.83 ns that
   core paths lost between global and detailed route.
@@ -105,7 +123,25 @@ Closed:
 
 Open:
 
-OPEN_PLACEHOLDER
+- Setup at the slow corner: -1.270 ns in `func` and `bist` (run signoff-8),
+  on the warp evaluator's paths into the lanes and the correlator's divider;
+  the routed database before the eco stage read -0.659 ns, so the eco route
+  lost time on some nets that are not yet analysed.
+- Hold: -0.250 ns at fast on the scan link from `cap_pix[13]` into
+  `out_sof_q`, which the eco stage's repair in its two-corner view did not
+  reach, and -0.125 to -0.240 ns on a store scan link in `shift`.
+- Antennas: 135 nets over the ratio after the eco route. The antenna repair
+  after it put 212 diodes on them and detailed routing then refused the
+  guides (DRT-0352), so the eco stage no longer runs it.
+- Supply EM: 19 Metal1 rail segments over 35% of DCCURRENTDENSITY, worst
+  0.566 mA/um in the channel between the store's rows 3 and 4, where the
+  placer fills the wider channel to 66%. The check divides a rail's current
+  by the cell pin's finger width, which overstates it by up to 1.7 times, and
+  the pad currents per edge read 0 mA in its report; both are weaknesses of
+  the check.
+- The fill covers the notch (flow/finish.py fills the whole die).
+- Release 1.0 (`signoff run --release` and the hand-off from the final
+  database) is not done.
 - `routing:top_layer` counts the ports' bond-pad pins on TopMetal2 as nets
   above Metal5; the row starts with 'tool:', and `make signal-layers` stands
   in and passes.
