@@ -45,7 +45,8 @@ project checks. The functional figures come from the runs named.
 | Setup after routing, `shift` | no negative slack | met at every corner (`spi_miso` +0.983 ns at slow) | run signoff-8 |
 | Recovery and removal | no negative slack | met (recovery +0.973 ns at slow) | run signoff-8 |
 | Hold after routing | no negative slack | -0.250 ns at fast on the scan link into `out_sof_q` (`func`, `bist`); -0.125 ns slow and -0.240 ns fast on a store scan link (`shift`) | run signoff-8 |
-| Static IR drop per rail | at most 1.6% | `ir` passes | run signoff-8 |
+| Power on the workload's busy window | | 178.2 mW | run signoff-8 (`power`) |
+| Static IR drop per rail | at most 1.6% at peak, 2% at 1.25 times | VDD 1.061% (12.7 mV), VSS 0.876% (10.5 mV) at the peak workload's 178.2 mW; 1.326% and 1.095% at 1.25 times | run signoff-8 (`ir`, `make ir-report`, runs/ir.txt) |
 | Supply current density | at most 35% of DCCURRENTDENSITY | 19 cell supply pin segments on Metal1 over it, worst 0.566 mA/um against 0.350 | run signoff-8 (`make em`) |
 | Clock trunks | twice minimum width, current within 35% | pass | run signoff-8 (`make clock-trunks`) |
 | Antennas | no net over the ratio | 135 nets over after the eco route | run signoff-8 |
