@@ -34,6 +34,36 @@ check_placement -verbose
 source $::env(BRF_ROOT)/flow/sram_diodes_check.tcl
 route_again post_slew
 
+# Setup once more on the routes that the slew repair left. In run signoff-10
+# the stage's last routes left a nor2_2 driving the g_stream[1] buffer writes
+# into 0.316 pF (slew 2.03 ns), after setup had last been repaired on earlier
+# routes: -1.000 ns at global route and -0.526 ns in the sign-off's timing on
+# the routed database, 23 of its 24 failing endpoints. A reroute of that
+# stage's final database moved such nets again (worst -1.184 ns, other nets
+# over the slew limit), so setup is repaired on the routes that stand, and
+# the strings it may leave are counted (remove_buffers is refused here while
+# the global router holds routes).
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+set strung_left 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![string match rebuffer* [$inst getName]] } {
+    continue
+  }
+  set driver [[$inst findITerm A] getNet]
+  foreach iterm [$driver getITerms] {
+    if { [$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]] } {
+      incr strung_left
+    }
+  }
+}
+puts "rebuffer cells driven by another rebuffer cell after the last setup repair: $strung_left"
+detailed_placement
+check_placement -verbose
+source $::env(BRF_ROOT)/flow/sram_diodes_check.tcl
+route_again post_setup
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
 # hold, with the divided clocks as the tree stage left them
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
