@@ -20,7 +20,7 @@ set dbu [$block getDbUnitsPerMicron]
 read_corners $out_dir/eco.spef
 report_state "routed, before repair"
 set figures [open $out_dir/slack_before.txt w]
-puts $figures [join [group_slacks] "\n"]
+puts $figures [join [clock_slacks] "\n"]
 close $figures
 
 # placement and connections before the repair

@@ -107,21 +107,40 @@ proc wire_length { wire } {
   return [expr { $total / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
 }
 
-# worst setup and hold slack of each path group, over the loaded corners
-proc group_slacks { } {
+# worst setup and hold slack of the paths that each clock captures, over the
+# loaded corners
+# Asked by path group, find_timing_paths answers for a group without paths of
+# its own ("gated clock", "path delay") with another group's worst path: in
+# run signoff-10 both read out_clk's -0.933 ns and failed the compare.
+# out_clk is left out, because a session with both corners loaded reads the
+# forwarded clock 5.75 ns short (runs/out-clk.rst). The eco never touches its
+# registers or the pads, and the sign-off times it one corner at a time.
+proc clock_slacks { } {
   set lines {}
-  foreach group [lsort [sta::path_group_names]] {
+  foreach clock [lsort [lmap clock_object [all_clocks] { get_full_name $clock_object }]] {
+    if { $clock eq "out_clk" } {
+      continue
+    }
     set slacks {}
     foreach delay {max min} {
-      set ends [find_timing_paths -path_group $group -path_delay $delay -group_path_count 1 -sort_by_slack]
-      if { [llength $ends] } {
-        lappend slacks [get_property [lindex $ends 0] slack]
+      set worst ""
+      foreach path [find_timing_paths -to [get_clocks $clock] -path_delay $delay -group_path_count 1] {
+        set slack [get_property $path slack]
+        if { $worst eq "" || $slack < $worst } {
+          set worst $slack
+        }
+      }
+      if { $worst ne "" } {
+        lappend slacks $worst
       }
     }
-    # groups without both checks, such as an unconstrained clock, are left out
+    # a clock without both checks, such as one that captures nothing, is left out
     if { [llength $slacks] == 2 } {
-      lappend lines [list $group {*}$slacks]
+      lappend lines [list $clock {*}$slacks]
     }
+  }
+  if { ![llength $lines] } {
+    error "eco: no clock has both a setup and a hold figure"
   }
   return $lines
 }

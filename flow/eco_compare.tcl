@@ -15,29 +15,29 @@ report_state "after the eco stage"
 set before [dict create]
 set figures [open $::out_dir/slack_before.txt]
 foreach line [split [string trim [read $figures]] "\n"] {
-  lassign $line group setup hold
-  dict set before $group [list $setup $hold]
+  lassign $line clock setup hold
+  dict set before $clock [list $setup $hold]
 }
 close $figures
 
 set worse 0
 set table [open $::out_dir/slack.txt w]
-puts $table [format "%-10s %10s %10s %10s %10s" group setup_before setup_after hold_before hold_after]
-foreach line [group_slacks] {
-  lassign $line group setup hold
-  if { ![dict exists $before $group] } {
-    error "eco: path group $group has no figure from before the stage"
+puts $table [format "%-10s %10s %10s %10s %10s" clock setup_before setup_after hold_before hold_after]
+foreach line [clock_slacks] {
+  lassign $line clock setup hold
+  if { ![dict exists $before $clock] } {
+    error "eco: clock $clock has no figure from before the stage"
   }
-  lassign [dict get $before $group] setup_before hold_before
-  puts $table [format "%-10s %10.3f %10.3f %10.3f %10.3f" $group $setup_before $setup $hold_before $hold]
+  lassign [dict get $before $clock] setup_before hold_before
+  puts $table [format "%-10s %10.3f %10.3f %10.3f %10.3f" $clock $setup_before $setup $hold_before $hold]
   # a picosecond of room for the extraction's rounding
   if { $setup < min($setup_before, 0.0) - 0.001 || $hold < min($hold_before, 0.0) - 0.001 } {
-    puts "eco: $group got worse, setup $setup_before to $setup ns, hold $hold_before to $hold ns"
+    puts "eco: $clock got worse, setup $setup_before to $setup ns, hold $hold_before to $hold ns"
     incr worse
   }
 }
 close $table
 puts [read [open $::out_dir/slack.txt]]
 if { $worse } {
-  error "eco: worst slack got worse in the eco stage for $worse path groups"
+  error "eco: worst slack got worse in the eco stage for $worse clocks"
 }
