@@ -99,8 +99,8 @@ cts: stitch
 	  $(SCAN_RESULTS)/3_place.odb --out $(SCAN_RESULTS)/4_cts.odb -- $(MAKE) -f flow/Makefile run-cts
 
 grt: cts
-	$(STAGE) grt --in $(ROUTE_CONFIG) flow/global_route.tcl flow/grt_unchain.tcl flow/grt_finish.tcl flow/unchain.tcl flow/clock_ndr.tcl flow/cts_report.tcl \
-	  flow/sram_diodes_check.tcl \
+	$(STAGE) grt --in $(ROUTE_CONFIG) flow/global_route.tcl flow/grt_unchain.tcl flow/grt_finish.tcl flow/grt_final.tcl \
+	  flow/unchain.tcl flow/clock_ndr.tcl flow/cts_report.tcl flow/sram_diodes_check.tcl \
 	  $(SCAN_RESULTS)/4_cts.odb --out $(SCAN_RESULTS)/5_1_grt.odb -- $(MAKE) -f flow/Makefile run-grt
 
 route: grt
@@ -148,6 +148,7 @@ run-grt:
 	$(SCAN_ORFS) do-5_1_grt
 	$(SCAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/grt_unchain.tcl RUN_LOG_NAME_STEM=5_1_grt_unchain
 	$(SCAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/grt_finish.tcl RUN_LOG_NAME_STEM=5_1_grt_finish
+	$(SCAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/grt_final.tcl RUN_LOG_NAME_STEM=5_1_grt_final
 	$(SCAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/cts_report.tcl RUN_LOG_NAME_STEM=brf_5_1_grt_report_slow \
 	  BRF_STAGE=5_1_grt CORNERS=slow
 	$(SCAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/cts_report.tcl RUN_LOG_NAME_STEM=brf_5_1_grt_report_fast \

@@ -70,18 +70,5 @@ detailed_placement
 check_placement -verbose
 route_again post_hold
 
-# antennas
-# Diodes go in here, with a margin on the ratio for the detailed route's own
-# wires, because the fillers placed before detailed routing leave them no room
-# later (DPL-0036 in run route-3). 23 nets were over the ratio in run signoff-6.
-repair_antennas -ratio_margin 30 -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
-check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
-
-# The antenna repair leaves the parasitics estimator unusable in this session
-# (EST-0104 from estimate_parasitics, after a full route too), so the slew and
-# capacitance of the nets that took diodes are repaired in the eco stage on
-# extracted parasitics.
-
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
