@@ -8,6 +8,15 @@ load_design $::env(BRF_ECO_IN) 5_1_grt.sdc
 set ::clock_tree_built 1
 read_sdc $::env(BRF_ROOT)/constraints/flow.sdc
 
+# Output paths into out_clk stay out of this session's setup view. With both
+# corners loaded it reads the forwarded clock short (-0.933 ns at out_pix[0]
+# in run signoff-10), and hold repair backs out a buffer only when the worst
+# setup slack of the whole view falls. Behind that false worst slack, run
+# signoff-10's hold repair put three delay cells (2.1 ns) on the paths from
+# u_store.g_strip[8].owner[0] into u_corr.u_fetch, which went from over
+# +0.084 to -0.232 ns, and -0.320 ns in the sign-off.
+set_false_path -setup -to [get_clocks out_clk]
+
 set ::out_dir $::env(RESULTS_DIR)/$::env(BRF_ECO_DIR)
 set out_dir $::out_dir
 file mkdir $out_dir
@@ -111,7 +120,9 @@ foreach pin [all_registers -clock [get_clocks clk_div2] -data_pins] {
   }
 }
 set_false_path -hold -to $divided_data
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# New nets read without wires until the route, which cost those paths another
+# 0.09 ns, so hold buffers keep 0.1 ns of setup slack.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.1 -verbose
 report_state "after hold repair"
 source $::env(BRF_ROOT)/flow/sram_diodes_check.tcl
 
