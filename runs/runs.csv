@@ -68,3 +68,4 @@ grt-adjust-b,global route alone on place-8's tree stage with adjustments 0.45/0.
 tC,tree stage and global route on place-8 with rebuffer strings removed and the second slew repair (platform's layer adjustments),-0.297,-4.151,-0.005,0,,,,"tree stage -0.161 ns, -1.067 ns, 17 endpoints; 90 strung cells removed after setup repair at global route; worst the lanes' first stage and u_xpow.lead (-0.22 ns); hold +0.108 slow, -0.005 fast (3 endpoints); the first version stopped with GRT-0703 in remove_buffers and ran again with flow/grt_finish.tcl"
 signoff-10,make signoff from a clean clone of 0e525ca (tree stage and earlier kept from the start at 6a95779; eco stage running when the session ended),-1.000,-26.851,-0.247,0,0,,,"tree stage -0.161 ns, -1.067, 17; global route with adjustments 0.45/0.3/0.1/0.1: worst the g_stream[1] buffer writes behind a nor2_2 driving 0.316 pF; hold at fast -0.247 ns (38) after the second slew repair; detailed route 0 markers after 8 iterations in 69 min (signoff-9: 92 after 12 in 2 h 59 min); 35 antenna nets on the routed database, 1 after the first round and 0 after the second, with no marker"
 signoff-10-route,sign-off timing (--only slack) on signoff-10's routed database before the antenna rounds and the eco,-0.526,-8.047,-0.153,,0,,,"func: setup at slow 24 endpoints (23 g_stream[1] buffer writes, lane 0 s0_p01[11] -0.070); typical +2.224 and fast +3.066; hold +0.136 slow, +0.002 typical, -0.153 fast (30, strip 8 address and enable)"
+signoff-10-eco,eco stage of signoff-10 (same clone at 0e525ca) and the sign-off timing (--only slack) on its database,-0.320,-4.767,0.037,,,,,"eco view: clk -0.579 before, +0.084 after slew and setup repair, -0.232 after hold repair (three delay cells on g_strip[8].owner[0] into u_fetch), -0.320 after the route; 229 nets rerouted, 7 antenna nets then 0; stage stopped in its compare on two path groups without paths; sign-off: func slow 22 endpoints -4.77 ns, typical +1.855, fast +2.637, hold met at every corner in func and shift (+0.048 / +0.037 at fast)"

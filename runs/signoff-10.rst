@@ -66,8 +66,9 @@ Stages
      - 21:13
      - route stage complete (``5_3_fillcell.odb``)
    * - eco stage
-     - from 21:14
-     - running when the session ended
+     - 21:14, and again 22:19 to 23:10
+     - stopped by the session's end, then run again in the next session;
+       its compare failed on two path groups without paths of their own
 
 Tree stage
 ----------
@@ -240,24 +241,136 @@ The layer adjustments therefore stay in some form, and the next step is to
 find the setting that keeps detailed routing short without the timing loss
 that these values cost at global route (tC against signoff-10 above).
 
-Not run in the session
-----------------------
+Eco stage
+---------
 
-The eco stage, the final stage,
-the GDS, the sign-off and the project checks had not run when the session
-ended. The run's build keeps every finished stage, so ``make signoff`` in the
-same clone at 0e525ca takes it up from the eco stage. No DRC, LVS, IR, EM,
-notch, antenna count after the eco or timing on extracted parasitics has a
-figure from this run yet.
+``make signoff`` was started again in the same clone at 0e525ca on
+2026-12-24 at 22:19 UTC. Every stage through the route stage had unchanged
+inputs and was kept, and the eco stage ran from its start. In its own
+extraction and two-corner view:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Eco step
+     - Worst setup, clk (ns)
+     - Worst hold (ns)
+     - Pins over slew / capacitance
+   * - routed, before repair
+     - -0.579 (g_stream[1] buffer writes)
+     - -0.228
+     - 43 / 32
+   * - after slew and setup repair
+     - +0.084
+     - -0.228
+     - 41 / 32
+   * - after hold repair (186 buffers)
+     - -0.232 (``g_strip[8].owner[0]`` into ``u_fetch``)
+     - +0.029
+     - 41 / 32
+   * - after the eco route and two antenna rounds
+     - -0.320
+     - +0.037
+     - 41 / 33
+
+The eco route rerouted 229 nets in 24 minutes. It left 7 nets over the
+antenna ratio, which the first round took to 0 (9 nets changed), and the
+second round found none. The stage then stopped in its compare:
+
+.. code-block:: text
+
+   eco: gated clock got worse, setup -0.932737 to -0.943366 ns, hold -0.227716 to 0.037485 ns
+   eco: path delay got worse, setup -0.932737 to -0.943366 ns, hold -0.227716 to 0.037485 ns
+   Error: eco_compare.tcl, 43 eco: worst slack got worse in the eco stage for 2 path groups
+
+Neither group has paths of its own. Asked for them, ``find_timing_paths``
+returned the worst path of ``out_clk``, the output path into ``out_pix[0]``,
+which the two-corner view reads short (runs/out-clk.rst). The compare now
+takes each capturing clock's worst path and leaves ``out_clk`` to the
+sign-off (commit 206a987). On this database it reads clk -0.320 ns, sens_clk
++0.147 ns and spi_sclk +2.130 ns, and it fails on a crafted figure from
+before (clk -0.100 ns).
+
+So the final stage, the GDS, the sign-off and the project checks did not run
+at this commit. The sign-off's timing alone ran on the eco's database
+(``5_route.odb`` as ``6_final.odb`` in the scratch clone,
+``--only slack``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, before the eco
+     - Setup, after the eco
+     - Hold, before the eco
+     - Hold, after the eco
+   * - func, slow
+     - -0.526 (24, -8.05)
+     - -0.320 (22, -4.77)
+     - +0.136
+     - +0.236
+   * - func, typical
+     - +2.224
+     - +1.855
+     - +0.002
+     - +0.138
+   * - func, fast
+     - +3.066
+     - +2.637
+     - -0.153 (30)
+     - +0.048
+   * - shift, slow / typical / fast
+     - +0.818 at slow
+     - +0.801 at slow
+     - -0.032 / -0.122 / not read
+     - +0.236 / +0.138 / +0.037
+
+The eco thus repaired every hold miss and the g_stream[1] family, and the
+sign-off and the eco's own extraction agree on the worst path to the
+picosecond (-0.320468 ns). The one family left arose inside the eco. Its
+hold repair put three delay cells on the paths from
+``u_store.g_strip[8].owner[0]`` into ``u_corr.u_fetch.word_a``/``word_b``:
+
+.. code-block:: text
+
+   2.806 ^ u_core.u_store.g_strip[8].owner[0]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+   3.508 ^ hold45591/X (sg13g2_dlygate4sd3_1)
+   5.363 ^ hold45574/X (sg13g2_dlygate4sd3_1)
+   6.155 v hold45575/X (sg13g2_dlygate4sd3_1)
+   9.904 ^ u_core.u_corr.u_fetch.word_b[7]$_DFF_PN0_/D
+  -0.320   slack (VIOLATED)
+
+OpenROAD's hold repair backs out a buffer when the worst setup slack of the
+whole view falls below the setup margin. In the eco's view that worst slack
+was the misread ``out_clk`` path at -0.92 ns, so the guard never acted.
+Commit 2f533bf leaves ``out_clk``'s setup out of the eco's view and has hold
+repair keep 0.1 ns of setup slack.
+
+The eco's slew repair does not see the long routes. With no estimated
+parasitics it sizes new nets by wire load (EST-0027), and the nets over the
+limits after the route stage (the a22oi_1 ``_185364_`` at 3.4 ns, the
+capture registers ``g_strip[8].captured[14]`` and ``g_strip[0].captured[3]``
+driving 0.41 and 0.38 pF over 1.8 mm of detour around the store's SRAMs)
+were left as they were. Setting the repair's parasitics source to the
+detailed routes crashed in ``getPinGridPositions``, and to the global routes
+stopped with RSZ-0074 on a net whose pins had moved since global route. The
+slew and capacitance are therefore repaired on the global route's last state
+(flow/grt_final.tcl, commit 4b1726d), incrementally so that no other net
+moves. On this run's ``5_1_grt.odb`` that repair took 59 nets in 29 s, left
+only SRAM input pins over their limits and kept a route on every net.
 
 Open after this run
 -------------------
 
-- The ``g_stream[1]`` buffer writes: a nor2_2 left driving 0.316 pF after the
-  global-route stage's last route, above its 0.3 pF limit, which the stage's
-  second slew repair would have taken. The likeliest cause is a route that
-  grew in the stage's later routes, with the new layer adjustments
-  lengthening routes in the store; this is not measured.
+- The ``g_stream[1]`` buffer writes: the nor2_2 drove 0.24 pF or less when
+  the stage last repaired slew, and 0.316 pF after its later full routes. A
+  full route of the stage's final database in a session of its own gave
+  another set of nets over the limits (worst -1.184 ns, -11.3 ns in all), so
+  every full route moves nets that no repair has seen. Main now repairs setup
+  after the second slew repair and repairs slew once more with an
+  incremental route (commits d8daa13 and 4b1726d).
+- The eco's slew repair cannot see routed wire (EST-0027), and its hold
+  repair worked against a false worst slack (commit 2f533bf).
 - The scheduler's ``job`` registers on the register tree feed the load stage
   on the correlator's gated tree 0.63 ns later, so hold delay on the shared
   net costs the long paths 0.9 ns at the tree stage.
