@@ -110,7 +110,8 @@ route: grt
 
 eco: route
 	$(STAGE) eco --in $(ROUTE_CONFIG) flow/detail_route.mk flow/eco.mk flow/eco_common.tcl flow/eco_extract.tcl \
-	  flow/eco.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/clock_ndr.tcl flow/antennas.tcl flow/eco_compare.tcl flow/sram_diodes_check.tcl constraints \
+	  flow/eco.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/clock_ndr.tcl flow/antennas.tcl flow/eco_compare.tcl flow/sram_diodes_check.tcl \
+	  flow/sram_inputs.tcl constraints \
 	  $(SCAN_RESULTS)/5_3_fillcell.odb $(SCAN_RESULTS)/5_1_grt.sdc \
 	  --out $(SCAN_RESULTS)/5_route.odb $(SCAN_RESULTS)/5_route.sdc -- $(MAKE) -f flow/Makefile run-eco
 

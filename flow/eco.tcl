@@ -98,6 +98,7 @@ foreach lib [$db getLibs] {
 set_dont_use [get_lib_cells [lmap name $sequential { string cat */ $name }]]
 puts "eco: [llength $sequential] sequential cells kept at their size"
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+source $::env(BRF_ROOT)/flow/sram_inputs.tcl
 repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -verbose
 report_state "after setup repair"
 unset_dont_use $small_buffers
