@@ -5,7 +5,7 @@ STAGE = $(PYTHON) scripts/stage.py
 PLACED = build/flow/results/ihp-sg13g2/strait_brf/base/3_place.odb
 
 .PHONY: all test cases model-test unit bench coverage mutants function synth floorplan place check-place congestion early \
-	chip signoff signoff-run project-checks scan-sim bist-sim netlist-sim reset-sim utilization clock-trunks em signal-layers scan-capture notch clean
+	chip signoff signoff-run project-checks scan-sim bist-sim netlist-sim reset-sim utilization clock-trunks em signal-layers scan-capture notch antenna-strict clean
 
 all: place
 
@@ -119,6 +119,12 @@ CHIP_FLOORPLAN = build/flow/floorplan/scan/floorplan.tcl
 notch:
 	$(PYTHON_EXE) scripts/check_notch.py --self-test
 	$(PYTHON_EXE) scripts/check_notch.py $(CHIP)/strait_brf.gds --floorplan $(CHIP_FLOORPLAN)
+
+# the kit's antenna deck with a diode counted only from the layer that joins it,
+# kept out of test and project-checks because it takes over half an hour on the chip
+antenna-strict:
+	$(PYTHON_EXE) scripts/antenna_strict.py --self-test --work build/checks/antenna_strict_self
+	$(PYTHON_EXE) scripts/antenna_strict.py $(CHIP)/strait_brf.gds --top strait_brf --work build/checks/antenna_strict
 
 clean:
 	rm -rf build/flow build/signoff build/stamps build/unit
