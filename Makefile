@@ -120,7 +120,7 @@ notch:
 	$(PYTHON_EXE) scripts/check_notch.py --self-test
 	$(PYTHON_EXE) scripts/check_notch.py $(CHIP)/strait_brf.gds --floorplan $(CHIP_FLOORPLAN)
 
-# the kit's antenna deck with a diode counted only from the layer that joins it,
+# the kit's antenna deck with a driver or diode counted only from the layer that joins it,
 # kept out of test and project-checks because it takes over half an hour on the chip
 antenna-strict:
 	$(PYTHON_EXE) scripts/antenna_strict.py --self-test --work build/checks/antenna_strict_self

@@ -21,10 +21,10 @@ LIMIT = 200
 ALLOWED = 220
 LISTED = 10
 
-# The kit's deck flags a net as diode-protected when a diode joins it on any
-# layer, so a plate that is etched before the diode is joined goes unchecked.
-# These edits judge every net as unprotected, and zero a layer's own ratio
-# only once the diode is joined through that layer or those below it.
+# The kit's deck takes a net as protected, with a limit of 20000, when any
+# diffusion joins it on any layer, and every driven net has its driver's. These
+# edits judge every net at the unprotected limit and zero a layer's own ratio
+# only once a diffusion is joined through that layer or those below it.
 EDITS = (
     ("area(d) > 0.16 ? 1 : 0", "0"),
     ("{ var =>", '{ "d" => diode, var =>'),
