@@ -186,9 +186,11 @@ Open:
   beside every driven SRAM input and every gate behind an SRAM output (2,152
   on place-8's tree, runs/antenna-2.rst), which the flow's check cannot see;
   not yet routed. `make antenna-strict` judges the final GDS with the kit's
-  antenna deck changed to count a diode only from the layer that joins it,
-  and fails on any item. Its self-test passes, but it has not yet run on a
-  chip's GDS.
+  antenna deck changed to count a driver or diode only from the layer that
+  joins it, and fails on any item. On a GDS made from run signoff-9's routed
+  database before its antenna rounds it flags 306 gate shapes in 57 minutes,
+  where the kit's own deck flags none (runs/antenna-3.rst). It has not run on
+  a final GDS.
 - Supply EM: 8 Metal1 rail segments over 35% of DCCURRENTDENSITY on
   signoff-8's data with the corrected check (worst 0.420 mA/um); the TopMetal1
   straps are now at 50.4 um, not yet judged by a sign-off run.
