@@ -24,10 +24,13 @@ report_worst_slack -max
 report_worst_slack -min
 
 # electrical limits and setup
+# out_clk's output paths are misread with both corners loaded (flow/grt_finish.tcl)
+set_false_path -setup -to [get_clocks out_clk]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose
 
+unset_path_exceptions -setup -to [get_clocks out_clk]
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
