@@ -82,9 +82,37 @@ its first round (run signoff-9), close to the strict deck's count, while the
 kit's deck found none. The kit's deck alone therefore does not show whether
 the antenna rounds and the SRAM diodes have done their work.
 
+Run signoff-10's final GDS
+--------------------------
+
+The strict deck then ran on the GDS of run signoff-10's eco database (the
+route stage's two antenna rounds, the eco, the eco's two rounds, fill and
+``flow/finish.py`` at commit 0e525ca, the final and GDS steps run by hand
+after the eco stage's compare stopped it). That run has no SRAM diodes.
+``make antenna-strict``'s script, 59 minutes at one core, 4.2 GB:
+
+.. code-block:: text
+
+     rule              items  <=220   >220
+     Ant.b_Metal3          2      2      0
+     Ant.b_Metal4          4      4      0
+     Ant.b_Metal5          4      4      0
+     Ant.b_TopMetal1       4      4      0
+     Ant.b_TopMetal2       4      4      0
+     all                  18     18      0
+     Ant.b_Metal4     ratio 212.5      limit 200  at (737.300, 1742.217) um in strait_brf
+     Ant.b_Metal3     ratio 209.5      limit 200  at (1310.360, 1374.870) um in strait_brf
+   ANTENNA FAIL
+
+Two gates remain, each flagged with its n and p shape, at ratios of 212.5
+and 209.5, within the 220 that may stand against the limit of 200. The
+sign-off's own antenna check passed on the same database with no net over
+the ratio. The antenna rounds after detailed routing therefore took the
+strict count from 306 gate shapes (signoff-9's route, before its rounds) to
+18. The script still fails on these, because it fails on any item.
+
 Not run
 -------
 
-The strict deck has not run on a final GDS, after the antenna rounds, the
-eco and the SRAM diodes. The flagged gates were not traced to their nets by
+The strict deck has not run on a GDS with the SRAM diodes. The flagged gates were not traced to their nets by
 a committed script, so the share that lies on SRAM inputs is not given here.
