@@ -114,5 +114,6 @@ strict count from 306 gate shapes (signoff-9's route, before its rounds) to
 Not run
 -------
 
-The strict deck has not run on a GDS with the SRAM diodes. The flagged gates were not traced to their nets by
-a committed script, so the share that lies on SRAM inputs is not given here.
+The strict deck has not run on a GDS with the SRAM diodes. The flagged gates
+were not traced to their nets by a committed script, so the share that lies
+on SRAM inputs is not given here.
