@@ -21,15 +21,23 @@ review findings in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-The chip is not signed off. The routed chip's figures come from run
-signoff-8 (runs/signoff-8.rst), `make chip` from a clean clone with its
-stages through detailed routing at commit d411573 and the eco stage and
+The chip is not signed off. The routed chip's figures in the table come
+from run signoff-8 (runs/signoff-8.rst), `make chip` from a clean clone with
+its stages through detailed routing at commit d411573 and the eco stage and
 everything after it at commit e43901b, followed by the sign-off run and the
-project checks. The functional figures come from the runs named. Runs
-signoff-9 (commit c89c60c, runs/signoff-9.rst) and signoff-10 (commit
-0e525ca, runs/signoff-10.rst) carry the closure's second round but had not
-reached the sign-off when their sessions ended, so none of their figures
-replaces a row below.
+project checks. The functional figures come from the runs named.
+
+Run signoff-10 (commit 0e525ca, runs/signoff-10.rst) stopped in its eco
+stage's compare, on two path groups that have no paths of their own, so it
+is not a whole `make signoff`. Its final stage, GDS and sign-off were then
+run by hand on the eco's database. There the sign-off passes DRC, LVS, grid,
+macros, power, placement, crossings, equivalence, bench and coverage, finds
+no net over the antenna ratio, and reads setup at -0.320 ns at slow (22
+endpoints, -4.77 ns) with hold met at every corner in every mode.
+`make notch` and `make em` pass on that database, and the strict antenna
+deck finds two gates at ratios of 212.5 and 209.5 (runs/antenna-3.rst).
+These figures do not replace a row below, because they do not come from
+one commit's run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -58,21 +66,21 @@ replaces a row below.
 
 ## Status
 
-The chip is not signed off. Run signoff-8 is the last whole sign-off run.
-Every layout check except antennas passed there (DRC, LVS, grid, IR, macros,
-power), as did the bench, gate-level runs, crossings, equivalence and
-mutants, and the project checks other than EM. What failed is setup at the
-slow corner, hold on two scan links, antennas after the eco route, and supply
-current density on Metal1 rails. Each is listed in signoff/pending with the
-run that gave its figure. Run signoff-10 (commit 0e525ca) is the current
-full run: its stages through the route stage's antenna rounds and fill are
-in runs/signoff-10.rst, and it goes on from its saved stages at the eco
-stage. Main has
-moved on since that commit with changes that the next full run takes (hold
-repair order at global route, shift-mode hold at three corners, clock leaf
-splitting, the SRAM diodes), so main's own run starts from the tree stage.
-The RTL changes since freeze are listed in the specification with their
-reasons. runs/runs.csv lists every flow run.
+The chip is not signed off. Run signoff-8 is the last whole sign-off run,
+and its failures are listed in signoff/pending with its figures. Run
+signoff-10's eco database, signed off by hand, leaves setup at the slow
+corner, clock pin and SRAM pin slews and the tool's `top_layer` item open
+(see above). Main has since changed the global-route stage (one full route,
+then slew, setup without rebuffering and hold repaired on an incremental
+route, and a last slew repair before the antenna diodes), the eco stage
+(a compare per capturing clock, hold repair that keeps setup slack, buffers
+at SRAM inputs) and the tree stage (clock leaf splitting, SRAM diodes). Run
+signoff-11 carries all of it: it started from the tree stage of
+signoff-10's placement at commit d8daa13 and was brought to commit 9a72441,
+whose changes rerun its global-route stage. It was in that stage when this
+session ended, and `make signoff` in its clone takes it up from there. The
+RTL changes since freeze are listed in the specification with their reasons.
+runs/runs.csv lists every flow run.
 
 Closed:
 
@@ -142,68 +150,52 @@ Closed:
 - Stage keys name their inputs relative to the checkout, so a build copied
   into another clone keeps its finished stages.
 
+- On run signoff-10's eco database, signed off by hand (not one commit's
+  run): hold is met at every corner in every mode (worst +0.037 ns, `shift`
+  at fast), `make em` passes (worst Metal1 rail at 30.8% of
+  DCCURRENTDENSITY against 35%, with the TopMetal1 straps at 50.4 um),
+  `make notch` passes with rows ending one site short of the notch, and the
+  sign-off's antenna check finds no net over the ratio. The pending rows for
+  these are removed, and the next whole run judges them again.
+
 Open:
 
-- Setup at the slow corner: -1.270 ns in `func` and `bist` (run signoff-8).
-  Rebuffer strings left by setup repair (up to 38 cells, 4.8 ns on one
-  correlator path in run place-8) are now removed after every repair, and
-  slew is repaired again on the last global routes. At run signoff-10's
-  global route the fetch into strip 2's enable and the correlator's
-  `u_xpow` paths no longer fail, but the stage reads -1.000 ns (112
-  endpoints, -26.85 ns), nearly all of it the stream buffer writes of
-  `g_stream[1]` behind a nor2_2 driving 0.316 pF after the last route. The
-  tree stage reads -0.161 ns: the scheduler on the register tree feeds the
-  load stage on the correlator's gated tree 0.63 ns later, and hold repair's
-  0.9 ns delay cell sits on the shared net. The target of +0.15 ns at the
-  tree stage and at global route is not met. The sign-off's own timing on
-  signoff-10's routed database, before its antenna rounds and eco, reads
-  -0.526 ns at slow in `func` (24 endpoints, -8.05 ns, the same family),
-  met at typical and fast, and hold -0.153 ns at fast on strip 8's address.
-  A leaner leading-one stage in `u_xpow` (runs/xpow-lead.rst) was proved
-  equivalent but is withdrawn, because its placement stops `make
-  congestion` with GRT-0228 (an edge usage of 65,535).
-- Global-route layer adjustments (0.45, 0.3, 0.1, 0.1 on Metal2 to Metal5)
-  in run signoff-10: detailed routing ended with 0 markers after 8
-  iterations in 69 minutes (signoff-9: 92 markers after three hours), and
-  the two antenna rounds took the routed database from 35 nets over the
-  ratio (signoff-9: 131) to 0 with no marker. At global route
-  they cost about 0.7 ns on the worst path and 22 ns in all against the
-  platform's 5% (trial tC, -0.297 ns and -4.15 ns with the same scripts).
-  A setting that keeps both is still to be found.
-- Hold at the fast corner after global route: -0.247 ns (38 endpoints) in
-  run signoff-10, after a slew repair that came after hold repair; the order
-  is changed on main (hold last).
-- Hold in `shift`: -0.125 to -0.240 ns on a store scan link (run
-  signoff-8). On run signoff-9's routed database the flow's view and the
-  sign-off's agree (+0.199 / +0.063 / -0.025 ns at slow / typical / fast,
-  runs/hold-shift-1.rst), so signoff-8's larger misses arose after the eco
-  stage's repair, most likely where the trunks are laid again; this is not
-  measured. The eco stage now repairs scan link hold in `shift` at each
-  corner alone before its route; not yet run on a routed chip.
-- Antennas: 135 nets over the ratio after the eco route (run signoff-8). The
-  route and eco stages now run two repair rounds each; in run signoff-9 the
-  first round found 131 nets on the routed database. A diode now stands
-  beside every driven SRAM input and every gate behind an SRAM output (2,152
-  on place-8's tree, runs/antenna-2.rst), which the flow's check cannot see;
-  not yet routed. `make antenna-strict` judges the final GDS with the kit's
-  antenna deck changed to count a driver or diode only from the layer that
-  joins it, and fails on any item. On a GDS made from run signoff-9's routed
-  database before its antenna rounds it flags 306 gate shapes in 57 minutes,
-  where the kit's own deck flags none (runs/antenna-3.rst). It has not run on
-  a final GDS.
-- Supply EM: 8 Metal1 rail segments over 35% of DCCURRENTDENSITY on
-  signoff-8's data with the corrected check (worst 0.420 mA/um); the TopMetal1
-  straps are now at 50.4 um, not yet judged by a sign-off run.
-- Clock pin slew at typical (7 pins over 150 ps) and one SRAM output over its
-  capacitance limit (68.2 fF against 64) in run signoff-8. Long clock leaves
-  are now split in the tree stage (41 to 18 pins over 150 ps at typical on
-  place-8's tree, all 18 on output registers, runs/clock-slew-1.rst). Moving
-  the SRAM read registers to the pins took the worst SRAM load from 57.9 to
-  23.9 fF but global route from -5.17 to -57.86 ns in all, so it was taken
-  back (runs/sram-outputs-1.rst).
-- The notch: the design's shapes stay out of it except 525 row-end well and
-  implant shapes on signoff-8's GDS; rows now end one site short, not yet
-  judged on a GDS. `make notch` checks it.
+- Setup at the slow corner. On run signoff-10's eco database the sign-off
+  reads -0.320 ns (22 endpoints, -4.77 ns), all on
+  `u_store.g_strip[8].owner[0]` into `u_corr.u_fetch`. The eco's own repair
+  had reached +0.084 ns, and its hold repair then added three delay cells
+  (2.1 ns) there, because OpenROAD's hold repair guards only the worst setup
+  slack of the whole view, and the two-corner view's worst was `out_clk`'s
+  misread output path (-0.92 ns). The routed database before the eco read
+  -0.526 ns (the `g_stream[1]` writes behind a nor2_2 whose net every full
+  global route moved). Main leaves `out_clk`'s setup out of the repair
+  sessions, has hold repair keep 0.1 ns of setup slack, repairs setup at
+  global route without rebuffering and repairs slew last on an incremental
+  route (runs/signoff-10.rst). Not yet judged by a routed run. The target of
+  +0.15 ns at the tree stage (-0.161 ns in signoff-10) and at global route is
+  not met.
+- The global-route stage of run signoff-11: its incremental route after the
+  stage's repairs rerouted 2,738 nets, ran for over half an hour and dropped
+  the trunk rule on five clock nets (GRT-0273), as run signoff-7's
+  incremental routes had. The route and eco stages lay the trunks again under their rule, but
+  the stage's length and this loss are open.
+- Electrical limits at typical and fast on signoff-10's eco database:
+  u_strip_0's `A_WEN` (0.511 ns against 0.476 at typical), u_strip_8's
+  clock pins at fast (0.394 ns against 0.38), and two capture registers
+  under the store's SRAMs driving up to 364.8 fF against 300 over 1.8 mm of
+  detour. The eco's slew repair cannot see routed wire (EST-0027); main now
+  buffers SRAM inputs over 85% of their limit in the eco, splits the SRAM
+  clock leaf in the tree stage and repairs slew after the last global route.
+- Clock pin slew at typical (7 pins over 150 ps in run signoff-8). Long
+  clock leaves are now split in the tree stage (41 to 18 pins over 150 ps at
+  typical on place-8's tree, all 18 on output registers,
+  runs/clock-slew-1.rst); not yet judged by a sign-off run.
+- Antennas: the sign-off finds no net over the ratio on signoff-10's eco
+  database, and `make antenna-strict` (the kit's deck changed to count a
+  driver or diode only from the layer that joins it) flags two gates at
+  212.5 and 209.5, within the 220 that may stand, but fails on any item
+  (runs/antenna-3.rst). The SRAM diodes (2,152, runs/antenna-2.rst) have not
+  been routed yet.
 - Release 1.0 (`signoff run --release` and the hand-off from the final
   database) is not done.
 - `routing:top_layer` counts the ports' bond-pad pins on TopMetal2 as nets
@@ -246,6 +238,8 @@ database and the floorplan check.
 | `make chip` | the stitched chip through clock tree, routing, fill and seal ring to GDS |
 | `make signoff` | `make chip`, then the whole sign-off run and the project's checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make project-checks` | on the routed chip, each with its self-test: `scan-sim`, `scan-capture`, `bist-sim`, `reset-sim`, `utilization`, `clock-trunks`, `em`, `signal-layers` |
+| `make notch` | no shape of the design in the notch of the final GDS, outside the notch's fill cell |
+| `make antenna-strict` | the strict antenna deck on the final GDS (about an hour, not part of `project-checks`) |
 | `make scan-capture` | one capture on the final netlist against the RTL, after a shift through every chain |
 | `make handoff` | the hand-off views in build/handoff, then `make pads-check` against doc/pads.rst |
 | `make ir-report` | runs/ir.txt and runs/ir-drop.png from the last sign-off run's ir check |
