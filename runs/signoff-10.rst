@@ -359,6 +359,42 @@ slew and capacitance are therefore repaired on the global route's last state
 moves. On this run's ``5_1_grt.odb`` that repair took 59 nets in 29 s, left
 only SRAM input pins over their limits and kept a route on every net.
 
+Sign-off by hand
+----------------
+
+Since the compare's failure was the compare's own, the final stage and the
+GDS were then run by hand in the same clone (``do-5_route.sdc``,
+``run-final``, ``run-gds`` of flow/Makefile), followed by ``signoff run
+signoff/strait_brf.toml -j 4`` with its own ``--out``, ``make em`` and
+``make notch``. These are 0e525ca's scripts, but not one ``make signoff``.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5228 s
+   PASS  lvs          27 of 27 items passed, 5371 s
+   OPEN  routing      5 of 6 items passed, 5900 s
+   FAIL  antenna      1 of 2 items passed, 384 s
+           fail pending/nets: nothing fails under the pending row strait_brf:antenna:nets: remove the row
+   PASS  ir           2 of 2 items passed, 9107 s
+   PASS  gatesim      22 of 22 items passed, 9325 s
+   FAIL  electrical   10 of 28 items passed, 9820 s
+           fail slew/func/typ_1p20V_25C: 1 pins over; worst u_core.u_strip_0.u_sram/A_WEN 0.5111 ns (at most 0.476)
+           fail capacitance/func/typ_1p20V_25C: 4 pins over; worst u_core.u_store.g_strip[8].captured[14]$_DFF_P_/Q 364.8 fF (at most 300)
+           fail slew/func/fast_1p32V_m40C: 3 pins over; worst u_core.u_strip_0.u_sram/A_WEN 0.4064 ns (at most 0.38), u_core.u_strip_8.u_sram/A_CLK 0.394 ns (at most 0.38)
+   FAIL  slack        58 of 63 items passed, 9827 s
+           fail pending/hold/shift/fast_1p32V_m40C: nothing fails under the pending row strait_brf:slack:hold/shift/fast_1p32V_m40C: remove the row
+           fail setup/func/slow_1p08V_125C: -0.32047 ns (at least 0), u_core.u_store.g_strip[8].owner[0]$_DFFE_PN0P_/Q to u_core.u_corr.u_fetch.word_b[7]$_DFF_PN0_/D; 22 of 18370 endpoints miss, by 4.767 ns in all
+
+Hold is met in every mode at every corner (worst +0.037 ns in ``shift`` at
+fast), so the three ``shift`` hold rows and the antenna row leave
+signoff/pending. ``make em`` passes, with the worst Metal1 rail at 30.8% of
+DCCURRENTDENSITY (VSS at y 1428.5 um in the store's channel, signoff-8:
+0.566 mA/um) now that the TopMetal1 straps stand at 50.4 um. ``make notch``
+passes, with the rows ending one site short of the notch. The strict
+antenna deck flags two gates at ratios of 212.5 and 209.5
+(runs/antenna-3.rst). The clocks item had not reported when the session
+ended, and the project checks other than EM and the notch were not run.
+
 Open after this run
 -------------------
 
