@@ -186,10 +186,12 @@ Open:
   detour. The eco's slew repair cannot see routed wire (EST-0027); main now
   buffers SRAM inputs over 85% of their limit in the eco, splits the SRAM
   clock leaf in the tree stage and repairs slew after the last global route.
-- Clock pin slew at typical (7 pins over 150 ps in run signoff-8). Long
-  clock leaves are now split in the tree stage (41 to 18 pins over 150 ps at
-  typical on place-8's tree, all 18 on output registers,
-  runs/clock-slew-1.rst); not yet judged by a sign-off run.
+- Clock pin slew at typical: 13 of 8,555 pins over 150 ps on signoff-10's
+  eco database, worst 493.89 ps at `u_rx.pop_pix[17]` (signoff-8: 7 pins,
+  193.66 ps). Long clock leaves are now split in the tree stage (41 to 18
+  pins over 150 ps at typical on place-8's tree, all 18 on output registers,
+  runs/clock-slew-1.rst); not yet judged by a sign-off run, and the
+  `pop_pix` leaf has not been read.
 - Antennas: the sign-off finds no net over the ratio on signoff-10's eco
   database, and `make antenna-strict` (the kit's deck changed to count a
   driver or diode only from the layer that joins it) flags two gates at
