@@ -75,10 +75,12 @@ then slew, setup without rebuffering and hold repaired on an incremental
 route, and a last slew repair before the antenna diodes), the eco stage
 (a compare per capturing clock, hold repair that keeps setup slack, buffers
 at SRAM inputs) and the tree stage (clock leaf splitting, SRAM diodes). Run
-signoff-11 carries all of it: it started from the tree stage of
-signoff-10's placement at commit d8daa13 and was brought to commit 9a72441,
-whose changes rerun its global-route stage. It was in that stage when this
-session ended, and `make signoff` in its clone takes it up from there. The
+signoff-11 (runs/signoff-11.rst) carries all of it. It kept signoff-10's
+placement, ran the tree stage at commit d8daa13, and its third try of the
+global-route stage (commit 69e826b) was still in its incremental route when
+the session ended. Its clone stands at commit 9a72441; later commits change
+only records and signoff/pending, so `make signoff` in the clone brought to
+main takes the run up from its saved stages. The
 RTL changes since freeze are listed in the specification with their reasons.
 runs/runs.csv lists every flow run.
 
