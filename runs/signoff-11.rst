@@ -40,7 +40,8 @@ ended at -0.079 ns with 0.3 ns of margin asked. Hold repair reached
 +0.080 ns with 34 buffers.
 
 The incremental route after those repairs rerouted 2,738 nets. It was still
-iterating after 40 minutes at one core and had dropped the trunk rule on
+iterating after 56 minutes at one core, with no new pass in its last ten,
+and had dropped the trunk rule on
 five clock nets (``GRT-0273`` on ``clk_core``, ``clknet_0_clk_core``,
 ``clknet_0_clk_core_regs``, ``clknet_1_1_0_clk_core`` and
 ``sens_clk_core``), as the incremental routes of run signoff-7 had. The
