@@ -99,7 +99,7 @@ cts: stitch
 	  $(SCAN_RESULTS)/3_place.odb --out $(SCAN_RESULTS)/4_cts.odb -- $(MAKE) -f flow/Makefile run-cts
 
 grt: cts
-	$(STAGE) grt --in $(ROUTE_CONFIG) flow/global_route.tcl flow/grt_unchain.tcl flow/grt_finish.tcl flow/grt_final.tcl \
+	$(STAGE) grt --in $(ROUTE_CONFIG) flow/global_route.tcl flow/grt_unchain.tcl flow/grt_finish.tcl flow/grt_final.tcl flow/grt_overflow.tcl \
 	  flow/unchain.tcl flow/clock_ndr.tcl flow/cts_report.tcl flow/sram_diodes_check.tcl \
 	  $(SCAN_RESULTS)/4_cts.odb --out $(SCAN_RESULTS)/5_1_grt.odb -- $(MAKE) -f flow/Makefile run-grt
 

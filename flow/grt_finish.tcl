@@ -32,7 +32,12 @@ report_tns -digits 3
 # the first try of run signoff-11 a setup repair followed by a full route
 # went from -1.141 to -1.693 ns (-84.8 ns in all). From here on the repairs
 # are routed incrementally, so that only the nets that they change move.
-global_route -start_incremental
+# The incremental route may leave overflow for the moment: in the third try
+# of run signoff-11 it stopped with GRT-0232 when it rerouted the 2,738 nets
+# that the repairs and the legalisation had touched. Overflow that is left
+# at the end, or a route whose overflow cannot be read, gets a full route.
+source $::env(BRF_ROOT)/flow/grt_overflow.tcl
+global_route -start_incremental -allow_congestion
 
 # slew and capacitance
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
@@ -48,8 +53,18 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.1 -ve
 detailed_placement
 check_placement -verbose
 source $::env(BRF_ROOT)/flow/sram_diodes_check.tcl
-global_route -end_incremental -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt
+set overflow [brf_global_route -end_incremental -allow_congestion \
+  -congestion_iterations 30 -verbose]
+puts "grt finish: overflow after the incremental route: $overflow"
+if { $overflow != 0 } {
+  puts "grt finish: routing every net again"
+  set overflow [brf_global_route -congestion_iterations 30 -allow_congestion -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt]
+  puts "grt finish: overflow after the full route: $overflow"
+  if { $overflow != 0 } {
+    error "grt finish: overflow $overflow after the full route (-1: no report read)"
+  }
+}
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
