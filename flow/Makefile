@@ -86,7 +86,7 @@ CHIP_CONFIG = flow/config.mk flow/chip.mk
 CTS_CONFIG = $(CHIP_CONFIG) flow/cts.mk
 ROUTE_CONFIG = $(CTS_CONFIG) flow/route.mk
 
-.PHONY: stitch cts grt route eco final gds run-stitch run-cts run-grt run-route run-eco run-final run-gds
+.PHONY: stitch cts grt-route grt route eco final gds run-stitch run-cts run-grt-route run-grt run-route run-eco run-final run-gds
 
 stitch: place
 	$(STAGE) stitch --in $(CHIP_CONFIG) flow/stitch.tcl flow/scan_stitch.tcl flow/output_registers.tcl \
@@ -98,10 +98,21 @@ cts: stitch
 	  flow/sram_diodes.tcl constraints \
 	  $(SCAN_RESULTS)/3_place.odb --out $(SCAN_RESULTS)/4_cts.odb -- $(MAKE) -f flow/Makefile run-cts
 
-grt: cts
-	$(STAGE) grt --in $(ROUTE_CONFIG) flow/global_route.tcl flow/grt_unchain.tcl flow/grt_finish.tcl flow/grt_final.tcl flow/grt_overflow.tcl \
-	  flow/unchain.tcl flow/clock_ndr.tcl flow/cts_report.tcl flow/sram_diodes_check.tcl \
-	  $(SCAN_RESULTS)/4_cts.odb --out $(SCAN_RESULTS)/5_1_grt.odb -- $(MAKE) -f flow/Makefile run-grt
+# Global route in two stages: the stock route with the first repair and the
+# removal of rebuffer strings, and the last repairs with their incremental
+# routes. The second is the one that changes most often, and it starts from
+# the first one's saved database.
+grt-route: cts
+	$(STAGE) grt-route --in $(ROUTE_CONFIG) flow/global_route.tcl flow/grt_unchain.tcl \
+	  flow/unchain.tcl flow/clock_ndr.tcl \
+	  $(SCAN_RESULTS)/4_cts.odb --out $(SCAN_RESULTS)/5_1_grt_unchained.odb \
+	  $(SCAN_RESULTS)/5_1_grt_unchained.sdc -- $(MAKE) -f flow/Makefile run-grt-route
+
+grt: grt-route
+	$(STAGE) grt --in $(ROUTE_CONFIG) flow/grt_finish.tcl flow/grt_final.tcl flow/grt_overflow.tcl \
+	  flow/unchain.tcl flow/cts_report.tcl flow/sram_diodes_check.tcl \
+	  $(SCAN_RESULTS)/5_1_grt_unchained.odb $(SCAN_RESULTS)/5_1_grt_unchained.sdc \
+	  --out $(SCAN_RESULTS)/5_1_grt.odb -- $(MAKE) -f flow/Makefile run-grt
 
 route: grt
 	$(STAGE) route --in $(ROUTE_CONFIG) flow/detail_route.mk flow/route_fill.tcl flow/route_save.tcl \
@@ -145,9 +156,15 @@ run-cts:
 	$(SCAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/cts_report.tcl RUN_LOG_NAME_STEM=brf_4_cts_report_fast \
 	  BRF_STAGE=4_cts CORNERS=fast
 
-run-grt:
+run-grt-route:
 	$(SCAN_ORFS) do-5_1_grt
 	$(SCAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/grt_unchain.tcl RUN_LOG_NAME_STEM=5_1_grt_unchain
+	cp $(SCAN_RESULTS)/5_1_grt.odb $(SCAN_RESULTS)/5_1_grt_unchained.odb
+	cp $(SCAN_RESULTS)/5_1_grt.sdc $(SCAN_RESULTS)/5_1_grt_unchained.sdc
+
+run-grt:
+	cp $(SCAN_RESULTS)/5_1_grt_unchained.odb $(SCAN_RESULTS)/5_1_grt.odb
+	cp $(SCAN_RESULTS)/5_1_grt_unchained.sdc $(SCAN_RESULTS)/5_1_grt.sdc
 	$(SCAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/grt_finish.tcl RUN_LOG_NAME_STEM=5_1_grt_finish
 	$(SCAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/grt_final.tcl RUN_LOG_NAME_STEM=5_1_grt_final
 	$(SCAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/cts_report.tcl RUN_LOG_NAME_STEM=brf_5_1_grt_report_slow \
