@@ -39,15 +39,43 @@ all) before repair, slew repair then buffered 163 nets, and setup repair
 ended at -0.079 ns with 0.3 ns of margin asked. Hold repair reached
 +0.080 ns with 34 buffers.
 
-The incremental route after those repairs rerouted 2,738 nets. It was still
-iterating after 56 minutes at one core, with no new pass in its last ten,
-and had dropped the trunk rule on
-five clock nets (``GRT-0273`` on ``clk_core``, ``clknet_0_clk_core``,
-``clknet_0_clk_core_regs``, ``clknet_1_1_0_clk_core`` and
-``sens_clk_core``), as the incremental routes of run signoff-7 had. The
-session ended with the stage running. Incremental routing served for 306
-nets in 29 s on signoff-10's database, so the size of the change decides
-it. The route and eco stages lay the trunks again under their rule.
+The incremental route after those repairs rerouted 2,738 nets. It dropped
+the trunk rule on five clock nets (``GRT-0273`` on ``clk_core``,
+``clknet_0_clk_core``, ``clknet_0_clk_core_regs``, ``clknet_1_1_0_clk_core``
+and ``sens_clk_core``), as the incremental routes of run signoff-7 had, and
+at 03:46, an hour after it began, it stopped the stage:
+
+.. code-block:: text
+
+   [INFO GRT-0009] rerouting 2738 nets.
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+   Error: grt_finish.tcl, 52 GRT-0232
+
+The full route before the repairs had needed 18 extra iterations to reach
+no overflow, so the channels were close to full, and an incremental route
+without ``-allow_congestion`` stops at the first overflow that it cannot
+remove. Incremental routing served for 306 nets in 29 s on signoff-10's
+database. The route and eco stages lay the trunks again under their rule.
+
+Fourth try
+----------
+
+Commits 6db1dd0 and f1d0d8e change two things. The incremental routes now
+allow congestion and read their total overflow back from the router's own
+congestion table (flow/grt_overflow.tcl, with a self-test that fails on a
+wrong read). The report file could not serve, because the incremental route
+wrote it under the name of the session's previous full route. Overflow left
+after the repairs' incremental route gets a full route, and the last slew
+repair's incremental route stops the stage on any overflow, so that detailed
+routing starts with none.
+
+Global route is also split into two stages. ``grt-route`` is the stock route,
+the first repair and the removal of rebuffer strings, and ``grt`` is the last
+repairs with their incremental routes. The third try's ``grt-route`` output
+(the database that flow/grt_unchain.tcl wrote at 02:33 from the tree stage)
+was kept: the inputs of ``grt-route`` at f1d0d8e equal in content those that
+produced it, and its stamp was written for that content by hand. Only ``grt``
+runs again, from 05:00 on 2026-12-25.
 
 Not run
 -------
