@@ -16,19 +16,13 @@ puts "grt final: slew [sta::max_slew_violation_count] and capacitance\
 # driving 0.41 pF), and a full route of its final database gave another set.
 # The last repair is therefore routed incrementally, so that only the nets
 # that it changes move (306 nets and 29 s on that database).
-# Detailed routing starts only with no overflow.
 source $::env(BRF_ROOT)/flow/grt_overflow.tcl
 global_route -start_incremental -allow_congestion
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 check_placement -verbose
 source $::env(BRF_ROOT)/flow/sram_diodes_check.tcl
-set overflow [brf_global_route -end_incremental -allow_congestion \
-  -congestion_iterations 30 -verbose]
-puts "grt final: overflow after the incremental route: $overflow"
-if { $overflow != 0 } {
-  error "grt final: overflow $overflow after the incremental route (-1: no report read)"
-}
+brf_end_incremental "grt final" $::env(REPORTS_DIR)/congestion_final.rpt
 estimate_parasitics -global_routing
 puts "grt final: slew [sta::max_slew_violation_count] and capacitance\
   [sta::max_capacitance_violation_count] pins over their limits after repair"

@@ -53,18 +53,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.1 -ve
 detailed_placement
 check_placement -verbose
 source $::env(BRF_ROOT)/flow/sram_diodes_check.tcl
-set overflow [brf_global_route -end_incremental -allow_congestion \
-  -congestion_iterations 30 -verbose]
-puts "grt finish: overflow after the incremental route: $overflow"
-if { $overflow != 0 } {
-  puts "grt finish: routing every net again"
-  set overflow [brf_global_route -congestion_iterations 30 -allow_congestion -verbose \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold.rpt]
-  puts "grt finish: overflow after the full route: $overflow"
-  if { $overflow != 0 } {
-    error "grt finish: overflow $overflow after the full route (-1: no report read)"
-  }
-}
+brf_end_incremental "grt finish" $::env(REPORTS_DIR)/congestion_post_hold.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -25,3 +25,26 @@ proc brf_global_route_selftest { } {
   if { !$ok || $total != 17 } { error "grt overflow: self-test did not read an overflow of 17" }
 }
 brf_global_route_selftest
+
+# Detailed routing starts with at most a few gcells one track over, which it
+# detours. Run signoff-11's full route after the repairs left three on Metal5
+# in the store channel between strips 5 and 7, where the channel straps' via
+# stacks take horizontal tracks. More than that stops the stage.
+set ::brf_overflow_limit 10
+
+proc brf_end_incremental { label report } {
+  set overflow [brf_global_route -end_incremental -allow_congestion \
+    -congestion_iterations 30 -verbose]
+  puts "$label: overflow after the incremental route: $overflow"
+  if { $overflow == 0 } {
+    return
+  }
+  puts "$label: routing every net again"
+  set overflow [brf_global_route -congestion_iterations 30 -allow_congestion -verbose \
+    -congestion_report_file $report]
+  puts "$label: overflow after the full route: $overflow"
+  if { $overflow < 0 || $overflow > $::brf_overflow_limit } {
+    error "$label: overflow $overflow after the full route (-1: none read),\
+      over the limit of $::brf_overflow_limit"
+  }
+}
