@@ -140,7 +140,7 @@ PAD_LIST = openroad -python -no_init -exit scripts/pad_list.py
 
 handoff: handoff-gds handoff-views handoff-liberty handoff-spef handoff-sdc pads-check
 	$(PYTHON) scripts/check_handoff.py --self-test
-	$(PYTHON) scripts/check_handoff.py $(HANDOFF)
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF) --def $(CHIP)/6_final.def
 
 handoff-gds:
 	test -s $(CHIP)/strait_brf.gds

@@ -245,6 +245,6 @@ database and the floorplan check.
 | `make notch` | no shape of the design in the notch of the final GDS, outside the notch's fill cell |
 | `make antenna-strict` | the strict antenna deck on the final GDS (about an hour, not part of `project-checks`) |
 | `make scan-capture` | one capture on the final netlist against the RTL, after a shift through every chain |
-| `make handoff` | the hand-off views in build/handoff, then `make pads-check` against doc/pads.rst |
+| `make handoff` | the hand-off views in build/handoff, `make pads-check` against doc/pads.rst, then a read-back of each view against the die and the pad list |
 | `make ir-report` | runs/ir.txt and runs/ir-drop.png from the last sign-off run's ir check |
 | `make -f flow/Makefile routed-picture` | runs/routed.png from the final database |
