@@ -17,6 +17,11 @@ spec.loader.exec_module(floorplan)
 PADS = 82
 SUPPLY_PADS = {"sg13g2_IOPadVdd": ("vdd", 5), "sg13g2_IOPadVss": ("vss", 5),
                "sg13g2_IOPadIOVdd": ("iovdd", 3), "sg13g2_IOPadIOVss": ("iovss", 3)}
+# one core pair on every edge and a second on the south, I/O pairs on all but the north
+SUPPLY_PER_EDGE = {"west": {"VDD": 1, "VSS": 1, "IOVDD": 1, "IOVSS": 1},
+                   "south": {"VDD": 2, "VSS": 2, "IOVDD": 1, "IOVSS": 1},
+                   "east": {"VDD": 1, "VSS": 1, "IOVDD": 1, "IOVSS": 1},
+                   "north": {"VDD": 1, "VSS": 1, "IOVDD": 0, "IOVSS": 0}}
 ANALOG_PAD = "sg13g2_IOPadAnalog"
 ANALOG_PADS = 4
 CHAINS = 8
@@ -180,6 +185,14 @@ def rule_failures(pads, chains, geometry):
         found = sum(1 for pad in pads if pad["cell"] == cell)
         if found != count:
             failures.append(f"pads: {found} {cell}, not {count}")
+    for edge, expected in SUPPLY_PER_EDGE.items():
+        on_edge = [pad for pad in pads if pad["edge"] == edge and pad["cell"] in SUPPLY_PADS]
+        found = {net: sum(pad["net"] == net for pad in on_edge) for net in expected}
+        if found != expected:
+            failures.append(f"pads: supply pads on the {edge} edge {found}, not {expected}")
+        facing = [pad["instance"] for pad in on_edge if pad["net"] in ("VDD", "VSS") and pad["facing"] != "arm"]
+        if facing:
+            failures.append(f"pads: supply core pads facing the notch ({', '.join(facing)})")
     analog = [pad for pad in pads if pad["cell"] == ANALOG_PAD]
     if len(analog) != ANALOG_PADS or any(pad["facing"] != "notch" for pad in analog):
         failures.append(f"pads: {len(analog)} analog pads, "
@@ -302,10 +315,31 @@ def self_test(path, ring):
     outcomes.append(("pad moved in the database", bool(moved) and moved_text != text))
     pad.setLocation(x, y)
 
+    pads, geometry = read_pads(block)
+    chains = None if ring else trace_chains(block)
+
+    def broken(rule, change):
+        altered_pads = [dict(pad) for pad in pads]
+        altered_chains = None if chains is None else [dict(chain) for chain in chains]
+        change(altered_pads, altered_chains)
+        return any(failure.startswith(rule) for failure in rule_failures(altered_pads, altered_chains, geometry))
+
+    def move(pads, name, **fields):
+        next(pad for pad in pads if pad["instance"] == name).update(fields)
+
+    outcomes.append(("pad missing from the ring", broken(f"pads: {PADS - 1} in the ring", lambda p, c: p.pop(5))))
+    outcomes.append(("supply pad counted on another edge",
+                     broken("pads: supply pads on the north", lambda p, c: move(p, "u_pad_vdd_n", edge="west"))))
+    outcomes.append(("core supply pad facing the notch",
+                     broken("pads: supply core pads facing", lambda p, c: move(p, "u_pad_vdd_e", facing="notch"))))
+    outcomes.append(("analog pad facing an arm",
+                     broken("pads: 4 analog pads, 3", lambda p, c: move(p, "u_pad_ana_io_0", facing="arm"))))
+
     if not ring:
-        chains = trace_chains(block)
         if chains is None:
             raise CheckError("the database has no scan chain ends, and --ring tests the pads alone")
+        outcomes.append(("chain read out on another pad",
+                         broken("chains: chain 3", lambda p, c: c[3].update(out_net="out_pix[4]"))))
         head_net = block.findInst(chains[0]["in"]).findITerm("p2c").getNet()
         loads = [iterm for iterm in head_net.getITerms() if iterm.isInputSignal()]
         loads[0].disconnect()
