@@ -188,10 +188,12 @@ pads-check:
 
 # static drop excerpt and drop map from the last sign-off run's ir check
 IR_RUN ?=
+IR_TEXT ?= runs/ir.txt
+IR_PICTURE ?= runs/ir-drop.png
 
 .PHONY: ir-report
 
 ir-report:
 	$(PYTHON) scripts/ir_report.py --self-test
-	$(PYTHON) scripts/ir_report.py $(SIGNOFF_OUT) --def $(CHIP)/6_final.def --text runs/ir.txt \
-	  --picture runs/ir-drop.png --run "$(IR_RUN)"
+	$(PYTHON) scripts/ir_report.py $(SIGNOFF_OUT) --def $(CHIP)/6_final.def --text $(IR_TEXT) \
+	  --picture $(IR_PICTURE) --run "$(IR_RUN)"

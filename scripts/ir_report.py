@@ -275,6 +275,15 @@ def analyse(folder, outline):
     return rails, notes, power_mw
 
 
+def parts_of_l(outline, x, y):
+    nx0, ny0, _, _ = outline["notch"]
+    middle = (outline["core"][0] + outline["core"][2]) / 2
+    north = y >= ny0
+    beside = ~north & (x >= nx0)
+    return {"north arm": north, "east half, arm beside the notch": beside,
+            "east half, south arm": ~north & ~beside & (x >= middle), "west half, south arm": ~north & (x < middle)}
+
+
 def region_of(outline, x, y):
     nx0, ny0, _, _ = outline["notch"]
     middle = (outline["core"][0] + outline["core"][2]) / 2
@@ -315,6 +324,16 @@ def write_text(path, rails, outline, notes, power_mw, run, folder):
         vdd = rails["VDD"]
         load_ma = vdd["watts"][vdd["core"] & rule(vdd["x"], vdd["y"])].sum() / vdd["volts"] * 1e3
         lines.append(f"{label:48}{load_ma:8.1f}{cells[0]:>20}{cells[1]:>20}")
+
+    worst = {}
+    for rail, data in rails.items():
+        for name, mask in parts_of_l(outline, data["x"], data["y"]).items():
+            mask = mask & data["core"]
+            scaled = 100 * PEAK_SCALE * data["drop"][mask].max() / data["volts"] if mask.any() else 0.0
+            worst.setdefault(name, {})[rail] = scaled
+    lines += ["", f"{'worst drop by part of the L, worst first':48}" + "".join(f"{rail + ' % at 1.25x':>16}" for rail in RAILS)]
+    for name, scaled in sorted(worst.items(), key=lambda item: -max(item[1].values())):
+        lines.append(f"{name:48}" + "".join(f"{scaled[rail]:16.3f}" for rail in RAILS))
 
     lines += ["", f"{'pad':16}{'rail':6}{'mA':>7}{'share':>8}  side"]
     for rail, data in rails.items():
@@ -454,7 +473,7 @@ def run(folder, def_path, text_path, picture_path, run_name, quiet=False):
     return all(data["worst_pct"] * PEAK_SCALE <= LIMIT_PCT for data in rails.values())
 
 
-def synthetic(folder, vdd_drop_mv):
+def synthetic(folder, vdd_drop_mv, worst_cell="u_b"):
     ir = folder / "ir"
     ir.mkdir(parents=True)
     definition = ["VERSION 5.8 ;", "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 1000000 1000000 ) ;"]
@@ -474,7 +493,8 @@ def synthetic(folder, vdd_drop_mv):
     cells = [("u_a", 300, 300, 0.012), ("u_b", 700, 300, 0.012), ("u_c", 300, 700, 0.012)]
     items = []
     for rail, pads_y, rail_v, sign in (("VDD", 300, 1.2, -1), ("VSS", 400, 0.0, 1)):
-        drops = {"u_a": 2.0, "u_b": vdd_drop_mv if rail == "VDD" else 12.0, "u_c": 6.0}
+        drops = {"u_a": 2.0, "u_b": 6.0, "u_c": 6.0}
+        drops[worst_cell] = vdd_drop_mv if rail == "VDD" else 12.0
         worst = max(drops.values())
         (ir / f"{rail}.log").write_text(
             f"Net              : {rail}\nTotal power      : 3.60e-02 W\nSupply voltage   : {rail_v:.2e} V\n"
@@ -516,6 +536,18 @@ def self_test():
              (folder / "final.def").read_text().replace("PLACEMENT", "HALO")), None),
     ]
     failures = 0
+    for label, worst_cell, first in (("the arm beside the notch ranks first when its drop is worst", "u_b",
+                                      "east half, arm beside the notch"),
+                                     ("the north arm ranks first when its drop is worst", "u_c", "north arm")):
+        with tempfile.TemporaryDirectory() as work:
+            folder = Path(work)
+            synthetic(folder, 14.0, worst_cell)
+            run(folder, folder / "final.def", folder / "ir.txt", folder / "ir.png", "self-test", True)
+            text = (folder / "ir.txt").read_text().splitlines()
+            ranking = text[next(index for index, line in enumerate(text) if line.startswith("worst drop by part")) + 1]
+            good = ranking.startswith(first)
+            failures += 0 if good else 1
+            print(f"self-test: {label}: {'as expected' if good else f'NOT as expected ({ranking})'}")
     for label, drop_mv, damage, expected in cases:
         with tempfile.TemporaryDirectory() as work:
             folder = Path(work)
