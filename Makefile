@@ -109,9 +109,14 @@ signal-layers:
 
 # reads the per-segment currents of the last sign-off run's ir check, whatever
 # its verdict; the script fails when they are missing
+EM_TEXT ?= build/reports/em.txt
+EM_RUN ?=
+
 em:
 	openroad -python -no_init -exit scripts/check_em.py $(SIGNOFF_OUT)/ir --odb $(CHIP)/6_final.odb --self-test
-	openroad -python -no_init -exit scripts/check_em.py $(SIGNOFF_OUT)/ir --odb $(CHIP)/6_final.odb
+	openroad -python -no_init -exit scripts/check_em.py $(SIGNOFF_OUT)/ir --odb $(CHIP)/6_final.odb \
+	  --text $(EM_TEXT) --run "$(EM_RUN)"
+	openroad -python -no_init -exit scripts/check_clock_trunks.py $(CHIP)/6_final.odb --append $(EM_TEXT)
 
 # nothing but the notch's own fill cell may lie in the notch of the final GDS
 CHIP_FLOORPLAN = build/flow/floorplan/scan/floorplan.tcl

@@ -27,6 +27,19 @@ TREE_INPUTS = [(r"sg13g2_buf_\d+|sg13g2_inv_\d+|sg13g2_dlygate\w+", {"A"}),
                (r"sg13g2_s?lgcp_\d+", {"CLK"})]
 
 
+class Tee:
+    def __init__(self, *streams):
+        self.streams = streams
+
+    def write(self, text):
+        for stream in self.streams:
+            stream.write(text)
+
+    def flush(self):
+        for stream in self.streams:
+            stream.flush()
+
+
 class CheckError(Exception):
     pass
 
@@ -101,7 +114,7 @@ def wire_shapes(net):
 def check(design, block, clocks, levels, volts, fraction, stub, layers):
     dbu = block.getDbUnitsPerMicron()
     failures = []
-    print(f"{'net':40} {'level':>5} {'layer':>9} {'width um':>9} {'min um':>7} {'cap fF':>8} "
+    print(f"{'net':40} {'level':>5} {'layer':>9} {'width um':>9} {'min um':>7} {'cap fF':>8} {'avg mA':>7} "
           f"{'mA/um or mA/cut':>16} {'limit':>7}")
     for root, megahertz in clocks:
         for level, net in trunk(block, root, levels):
@@ -132,7 +145,8 @@ def check(design, block, clocks, levels, volts, fraction, stub, layers):
                 else:
                     density = milliamps / size
                     shown = f"{size:>4} cuts {'':7}"
-                print(f"{name:40} {level:5} {layer:>9} {shown} {farads * 1e15:8.1f} {density:16.4f} {limit:7.3f}")
+                print(f"{name:40} {level:5} {layer:>9} {shown} {farads * 1e15:8.1f} {milliamps:7.3f} "
+                      f"{density:16.4f} {limit:7.3f}")
                 if density > limit:
                     failures.append(f"{name} ({root} level {level}): {density:.4f} on {layer}, "
                                     f"above {limit:.3f} ({fraction:.0%} of DCCURRENTDENSITY) at "
@@ -197,8 +211,12 @@ def main():
     # rule, so such short stubs are counted and left to the current check.
     parser.add_argument("--stub-um", type=float, default=4.0)
     parser.add_argument("--lef", default=tech_lef.TECH_LEF)
+    parser.add_argument("--append", type=Path, help="report added to the end of this file")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
+    if args.append:
+        sys.stdout = Tee(sys.stdout, open(args.append, "a"))
+        print(f"\nClock trunks, {args.levels} levels from each clock pad, on {args.odb}")
     try:
         clocks = []
         for entry in args.clock or CLOCKS:

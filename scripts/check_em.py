@@ -33,6 +33,19 @@ class CheckError(Exception):
     pass
 
 
+class Tee:
+    def __init__(self, *streams):
+        self.streams = streams
+
+    def write(self, text):
+        for stream in self.streams:
+            stream.write(text)
+
+    def flush(self):
+        for stream in self.streams:
+            stream.flush()
+
+
 class Shapes:
     def __init__(self, dbu):
         self.bucket = BUCKET_UM * dbu
@@ -574,8 +587,14 @@ def main():
     parser.add_argument("--scale", type=float, default=1.0, help="factor from the file's currents to the peak")
     parser.add_argument("--list", type=float, default=0.25, dest="listed",
                         help="list every element at or above this share of DCCURRENTDENSITY")
+    parser.add_argument("--text", type=Path, help="a copy of the report")
+    parser.add_argument("--run", default="", help="run named in the report's first line")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
+    if args.text:
+        args.text.parent.mkdir(parents=True, exist_ok=True)
+        sys.stdout = Tee(sys.stdout, open(args.text, "w"))
+        print(f"Supply electromigration{', run ' + args.run if args.run else ''}, from {args.ir} on {args.odb}")
     try:
         layers = tech_lef.read_layers(args.lef)
         if not Path(args.odb).is_file():

@@ -246,5 +246,29 @@ database and the floorplan check.
 | `make antenna-strict` | the strict antenna deck on the final GDS (about an hour, not part of `project-checks`) |
 | `make scan-capture` | one capture on the final netlist against the RTL, after a shift through every chain |
 | `make handoff` | the hand-off views in build/handoff, `make pads-check` against doc/pads.rst, then a read-back of each view against the die and the pad list |
-| `make ir-report` | runs/ir.txt and runs/ir-drop.png from the last sign-off run's ir check |
+| `make ir-report` | runs/ir.txt and runs/ir-drop.png (or `IR_TEXT` and `IR_PICTURE`) from the sign-off run's ir check in `SIGNOFF_OUT` |
+| `make em` | supply electromigration from the same ir check, with every element over 25% of DCCURRENTDENSITY and the pad currents per edge, then the clock trunks, written to `EM_TEXT` (build/reports/em.txt) |
 | `make -f flow/Makefile routed-picture` | runs/routed.png from the final database |
+
+## Hand-off views
+
+`make handoff` builds the views of the routed chip in `CHIP` and the sign-off
+output in `SIGNOFF_OUT` into `HANDOFF` (build/handoff by default). The views
+are not committed.
+
+| View | File in build/handoff | Target |
+|---|---|---|
+| GDS with seal ring and fill, the notch's fill in `strait_brf_notch_fill` | `gds/strait_brf.gds` | `make handoff-gds` |
+| LEF abstract | `lef/strait_brf.lef` | `make handoff-views` |
+| Netlists without and with supply pins | `netlist/strait_brf.v`, `netlist/strait_brf.pg.v` | `make handoff-views` |
+| Liberty at each locked corner, one OpenROAD session per corner | `liberty/strait_brf_<corner>.lib` | `make handoff-liberty` |
+| SPEF at each corner, as the sign-off extracted it | `spef/strait_brf_<corner>.spef` | `make handoff-spef` |
+| SDC of `func`, `shift` and `bist`, and the effective files the sign-off read | `sdc/`, `sdc/effective/` | `make handoff-sdc` |
+| Pad list from the final database | `pads.rst` | `make pads-check` |
+
+The target ends with scripts/check_handoff.py, which reads every view back.
+The GDS top cell's outline must equal the die of the final DEF. OpenROAD must
+read the abstract and each Liberty file, and both must carry the pins of
+doc/pads.rst, with one abstract pin shape centred on each bond pad. Each
+corner's SPEF must hold exactly the netlist's internal nets, because the ports
+meet their pad cells by abutment and have no wire to extract.
