@@ -318,7 +318,7 @@ def check_net(block, net_name, rows, layers, fraction, scale, listed=0.25):
             entry = (density / limit, density, unit, limit, f"({x0}, {y0})")
             if key not in worst or entry[0] > worst[key][0]:
                 worst[key] = entry
-            if density >= listed * layers[layer]["dc_limit"]:
+            if density >= listed * limit:
                 share = density / layers[layer]["dc_limit"]
                 known = elements.get((kind, layer, element))
                 if known is None or share > known["share"]:
@@ -332,8 +332,8 @@ def check_net(block, net_name, rows, layers, fraction, scale, listed=0.25):
 
 
 def report_margins(net_name, elements, fraction, listed):
-    print(f"{net_name}: {len(elements)} supply wires, vias and pad connections at or above "
-          f"{listed:.0%} of DCCURRENTDENSITY (limit {fraction:.0%})")
+    print(f"{net_name}: {len(elements)} supply wires, vias and pad connections at or above {listed:.0%} of "
+          f"the limit ({listed * fraction:.2%} of DCCURRENTDENSITY, limit {fraction:.0%})")
     if not elements:
         return
     print(f"  {'kind':15} {'layer':10} {'current':>9} {'density':>8} {'unit':7} {'limit':>6} {'lef':>6} "
@@ -518,10 +518,14 @@ def self_test_in(block, layers, fraction, net_name, folder):
     listed = check_net(block, net_name, read_currents(good), layers, fraction, 1.0, 0.25)[3]
     if len(listed) != 3:
         return f"segments at 80% of the limit gave {len(listed)} listed elements, not 3"
-    low = case("low", grid_rows(block, net_name, layers, fraction, 0.6))
+    middle = case("middle", grid_rows(block, net_name, layers, fraction, 0.5))
+    listed = check_net(block, net_name, read_currents(middle), layers, fraction, 1.0, 0.25)[3]
+    if len(listed) != 3:
+        return f"segments at 50% of the limit gave {len(listed)} listed elements, not 3"
+    low = case("low", grid_rows(block, net_name, layers, fraction, 0.2))
     listed = check_net(block, net_name, read_currents(low), layers, fraction, 1.0, 0.25)[3]
     if listed:
-        return f"segments at 60% of the limit ({0.6 * fraction:.0%} of DCCURRENTDENSITY) were listed"
+        return "segments at 20% of the limit were listed"
     bad = case("bad", grid_rows(block, net_name, layers, fraction, 1.2))
     found = run(block, [bad], layers, fraction, 1.0)
     if len(found) != 3:
@@ -586,7 +590,7 @@ def main():
     parser.add_argument("--fraction", type=float, default=0.35)
     parser.add_argument("--scale", type=float, default=1.0, help="factor from the file's currents to the peak")
     parser.add_argument("--list", type=float, default=0.25, dest="listed",
-                        help="list every element at or above this share of DCCURRENTDENSITY")
+                        help="list every element at or above this share of the limit")
     parser.add_argument("--text", type=Path, help="a copy of the report")
     parser.add_argument("--run", default="", help="run named in the report's first line")
     parser.add_argument("--self-test", action="store_true")

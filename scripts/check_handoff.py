@@ -34,7 +34,7 @@ SEAL_RING = (39, 0)
 METAL_FILL = [(8, 22), (10, 22), (30, 22), (50, 22), (67, 22), (126, 22), (134, 22)]
 NOTCH_FILL = "strait_brf_notch_fill"
 
-# bond pad centres and die edges are on a 5 nm grid
+# one step of the 5 nm manufacturing grid
 TOLERANCE_UM = 0.005
 
 # ports whose setup and hold the timing model must carry, with their clock

@@ -247,7 +247,7 @@ database and the floorplan check.
 | `make scan-capture` | one capture on the final netlist against the RTL, after a shift through every chain |
 | `make handoff` | the hand-off views in build/handoff, `make pads-check` against doc/pads.rst, then a read-back of each view against the die and the pad list |
 | `make ir-report` | runs/ir.txt and runs/ir-drop.png (or `IR_TEXT` and `IR_PICTURE`) from the sign-off run's ir check in `SIGNOFF_OUT` |
-| `make em` | supply electromigration from the same ir check, with every element over 25% of DCCURRENTDENSITY and the pad currents per edge, then the clock trunks, written to `EM_TEXT` (build/reports/em.txt) |
+| `make em` | supply electromigration from the same ir check, with every element at or above 25% of the 35% limit and the pad currents per edge, then the clock trunks, written to `EM_TEXT` (build/reports/em.txt) |
 | `make -f flow/Makefile routed-picture` | runs/routed.png from the final database |
 
 ## Hand-off views
