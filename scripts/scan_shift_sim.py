@@ -269,11 +269,13 @@ def compare(chains, plan, observed, captured):
     return failures
 
 
+# The frontend cannot elaborate the top's concurrent assertion, so assertions
+# are left out as synthesis leaves them out. They hold no register.
 RTL_SCRIPT = """
 read_liberty -lib {stdcell}
 read_liberty -lib {io}
 read_verilog -DFUNCTIONAL -lib {srams}
-read_slang {files} --top strait_brf
+read_slang {files} --top strait_brf --ignore-assertions
 hierarchy -top strait_brf
 proc
 flatten
