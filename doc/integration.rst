@@ -500,6 +500,11 @@ sign-off. ``make handoff`` then collects the views of the routed chip in
    * - Pad list from the final database
      - ``pads.rst``
 
+The abstract blocks every routing layer over the die except that layer's
+keep-out over the notch, so the analog block can be placed and connected
+there. On TopMetal1 and TopMetal2 the opening reaches the pad rows, as the
+keep-out does.
+
 Open items
 ----------
 

@@ -11,6 +11,7 @@ import tempfile
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+import ir_report
 import tech_lef
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -33,6 +34,7 @@ MACROS = ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", 
 SEAL_RING = (39, 0)
 METAL_FILL = [(8, 22), (10, 22), (30, 22), (50, 22), (67, 22), (126, 22), (134, 22)]
 NOTCH_FILL = "strait_brf_notch_fill"
+ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 # one step of the 5 nm manufacturing grid
 TOLERANCE_UM = 0.005
@@ -68,22 +70,13 @@ def read_pad_list(path):
     return rows
 
 
-def read_die(path):
-    """Die box in microns from the DEF's header."""
-    units = die = None
-    with open(need(path)) as stream:
-        for line in stream:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                units = int(line.split()[3])
-            elif line.startswith("DIEAREA"):
-                values = [int(value) for value in re.findall(r"-?\d+", line)]
-                xs, ys = values[0::2], values[1::2]
-                die = (min(xs), min(ys), max(xs), max(ys))
-            elif line.startswith(("COMPONENTS", "ROW")):
-                break
-    if units is None or die is None:
-        raise CheckError(f"{path}: no UNITS or DIEAREA before the rows")
-    return tuple(value / units for value in die)
+def read_outline(path):
+    """Die and notch in microns from the final DEF."""
+    try:
+        outline = ir_report.read_outline(Path(path))
+    except ir_report.InputError as error:
+        raise CheckError(str(error))
+    return outline["die"], outline["notch"]
 
 
 def read_netlist(path):
@@ -138,6 +131,11 @@ def parse_views(folder, pads):
         }}
       }}
     }}
+    foreach box [$master getObstructions] {{
+      puts "lef-obstruction [[$box getTechLayer] getName] [expr {{ [$box xMin] / double($dbu) }}]\\
+        [expr {{ [$box yMin] / double($dbu) }}] [expr {{ [$box xMax] / double($dbu) }}]\\
+        [expr {{ [$box yMax] / double($dbu) }}]"
+    }}
   }}
 }}
 foreach {{corner path}} {{{libraries}}} {{
@@ -161,7 +159,8 @@ puts "PARSED"
     (work / "parse_views.log").write_text(result.stdout + result.stderr)
     if "PARSED" not in result.stdout:
         raise CheckError(f"the views could not be read back (logs/parse_views.log)")
-    views = {"size": None, "lef_pins": {}, "lef_errors": [], "liberty_pins": {}, "liberty_errors": {}}
+    views = {"size": None, "lef_pins": {}, "lef_obstructions": {}, "lef_errors": [], "liberty_pins": {},
+             "liberty_errors": {}}
     for line in result.stdout.splitlines():
         word, _, rest = line.partition(" ")
         if word == "macro":
@@ -169,6 +168,9 @@ puts "PARSED"
         elif word == "lef-pin":
             name, kind, *box = rest.split()
             views["lef_pins"].setdefault(name, {"kind": kind, "boxes": []})["boxes"].append(tuple(map(float, box)))
+        elif word == "lef-obstruction":
+            layer, *box = rest.split()
+            views["lef_obstructions"].setdefault(layer, []).append(tuple(map(float, box)))
         elif word == "lef-error":
             views["lef_errors"].append(rest)
         elif word == "liberty-pin":
@@ -180,7 +182,7 @@ puts "PARSED"
     return views
 
 
-def check_lef(views, pads, die):
+def check_lef(views, pads, die, notch):
     if views["lef_errors"]:
         return [f"lef: does not read: {views['lef_errors'][0]}"]
     failures = []
@@ -205,8 +207,21 @@ def check_lef(views, pads, die):
     for name in SUPPLY_PINS & set(pins):
         if pins[name]["kind"] not in ("POWER", "GROUND"):
             failures.append(f"lef: supply pin {name} is of use {pins[name]['kind']}")
+
+    # the die blocked on every routing layer, but for the notch
+    obstructions = views["lef_obstructions"]
+    bare = [layer for layer in ROUTING_LAYERS if layer not in obstructions]
+    if bare:
+        failures.append(f"lef: no obstruction on {', '.join(bare)}")
+    for layer, boxes in obstructions.items():
+        inside = [box for box in boxes if min(box[2], notch[2]) - max(box[0], notch[0]) > TOLERANCE_UM
+                  and min(box[3], notch[3]) - max(box[1], notch[1]) > TOLERANCE_UM]
+        if inside:
+            failures.append(f"lef: {layer} obstruction ({', '.join(f'{value:g}' for value in inside[0])}) "
+                            f"over the notch ({', '.join(f'{value:g}' for value in notch)})")
     print(f"lef: {len(pins)} pins with {shapes} shapes on the bond pads of the pad list, "
-          f"size {views['size'][0]:.2f} x {views['size'][1]:.2f} um" if views["size"] else "lef: no size")
+          f"size {views['size'][0]:.2f} x {views['size'][1]:.2f} um, "
+          f"obstructions on {len(obstructions)} layers clear of the notch" if views["size"] else "lef: no size")
     return failures
 
 
@@ -427,7 +442,7 @@ puts "HANDOFF OK"
 
 def check(folder, def_path, pads_path, with_sta=True):
     failures = []
-    die = read_die(def_path)
+    die, notch = read_outline(def_path)
     pads = read_pad_list(pads_path)
     header, ports, wires = read_netlist(folder / "netlist" / f"{TOP}.v")
     if header is None or not ports:
@@ -444,7 +459,7 @@ def check(folder, def_path, pads_path, with_sta=True):
     print(f"netlist: {len(ports)} ports, {len(pg_ports)} with the supplies, {len(wires)} internal nets")
 
     views = parse_views(folder, pads)
-    failures += check_lef(views, pads, die)
+    failures += check_lef(views, pads, die, notch)
     failures += check_liberty(folder / "liberty", views, pads)
     failures += check_spef(folder / "spef", wires, ports)
     failures += check_sdc(folder / "sdc")
@@ -474,8 +489,12 @@ def write_sample(folder):
               f"{x:.2f}, {y:.2f}", "arm"] for number, (net, cell, (x, y)) in enumerate(PAD_ROWS, 1)]:
         rows += [f"   * - {row[0]}"] + [f"     - {cell}" for cell in row[1:]]
     (folder / "pads.rst").write_text("\n".join(rows) + "\n")
-    (folder / "final.def").write_text("VERSION 5.8 ;\nDESIGN strait_brf ;\nUNITS DISTANCE MICRONS 1000 ;\n"
-                                      "DIEAREA ( 0 0 ) ( 100000 80000 ) ;\nEND DESIGN\n")
+    rows = [f"ROW ROW_{index} CoreSite 20000 {20000 + 6000 * index} N DO 100 BY 1 STEP 600 0 ;" for index in range(7)]
+    (folder / "final.def").write_text("\n".join(
+        ["VERSION 5.8 ;", "DESIGN strait_brf ;", "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 100000 80000 ) ;"]
+        + rows + ["COMPONENTS 1 ;", "    - u_pad_vdd_w sg13g2_IOPadVdd + FIXED ( 0 55000 ) N ;", "END COMPONENTS",
+                  "BLOCKAGES 1 ;", "    - PLACEMENT RECT ( 60000 44000 ) ( 80000 62000 ) ;", "END BLOCKAGES",
+                  "END DESIGN", ""]))
 
     signals = [net for net, cell, _ in PAD_ROWS if cell not in SUPPLY_CELLS]
     scalars = [net for net in signals if "[" not in net]
@@ -496,6 +515,11 @@ def write_sample(folder):
             if other == net:
                 lef += ["    PORT", "      LAYER TopMetal2 ;", f"        RECT {x - 2} {y - 2} {x + 2} {y + 2} ;", "    END"]
         lef.append(f"  END {net}")
+    lef.append("  OBS")
+    for layer in ROUTING_LAYERS:
+        lef += [f"    LAYER {layer} ;", "      RECT 2 2 98 44 ;", "      RECT 2 62 98 78 ;", "      RECT 2 44 60 62 ;",
+                "      RECT 80 44 98 62 ;"]
+    lef.append("  END")
     (folder / "lef" / f"{TOP}.lef").write_text("\n".join(lef + [f"END {TOP}", "END LIBRARY", ""]))
 
     for corner, views in CORNERS.items():
@@ -569,6 +593,10 @@ def self_test():
             ("pin shape away from its bond pad", lef, ("RECT 93 18 97 22", "RECT 83 18 87 22")),
             ("one bond pad without a pin shape", lef,
              ("    PORT\n      LAYER TopMetal2 ;\n        RECT 3 58 7 62 ;\n    END\n", "")),
+            ("abstract blocked over the notch", lef, ("RECT 2 2 98 44 ;", "RECT 2 2 98 78 ;")),
+            ("abstract without an obstruction on TopMetal2", lef,
+             ("    LAYER TopMetal2 ;\n      RECT 2 2 98 44 ;\n      RECT 2 62 98 78 ;\n      RECT 2 44 60 62 ;\n"
+              "      RECT 80 44 98 62 ;\n", "")),
             ("pad in the list that the views lack", pads_path, ("``spi_cs_n``", "``spi_hold_n``")),
             ("Liberty that does not parse", slow, ("  cell (", "  cell (( (")),
             ("Liberty without a pin of the pad list", slow, ('pin("sens_valid")', 'pin("sens_valiq")')),

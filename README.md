@@ -259,7 +259,7 @@ are not committed.
 | View | File in build/handoff | Target |
 |---|---|---|
 | GDS with seal ring and fill, the notch's fill in `strait_brf_notch_fill` | `gds/strait_brf.gds` | `make handoff-gds` |
-| LEF abstract | `lef/strait_brf.lef` | `make handoff-views` |
+| LEF abstract, every routing layer blocked but for its keep-out over the notch | `lef/strait_brf.lef` | `make handoff-views` |
 | Netlists without and with supply pins | `netlist/strait_brf.v`, `netlist/strait_brf.pg.v` | `make handoff-views` |
 | Liberty at each locked corner, one OpenROAD session per corner | `liberty/strait_brf_<corner>.lib` | `make handoff-liberty` |
 | SPEF at each corner, as the sign-off extracted it | `spef/strait_brf_<corner>.spef` | `make handoff-spef` |
@@ -269,6 +269,7 @@ are not committed.
 The target ends with scripts/check_handoff.py, which reads every view back.
 The GDS top cell's outline must equal the die of the final DEF. OpenROAD must
 read the abstract and each Liberty file, and both must carry the pins of
-doc/pads.rst, with one abstract pin shape centred on each bond pad. Each
-corner's SPEF must hold exactly the netlist's internal nets, because the ports
-meet their pad cells by abutment and have no wire to extract.
+doc/pads.rst, with one abstract pin shape centred on each bond pad. No
+obstruction of the abstract may reach into the notch. Each corner's SPEF must
+hold exactly the netlist's internal nets, because the ports meet their pad
+cells by abutment and have no wire to extract.
