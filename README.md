@@ -139,7 +139,11 @@ Closed:
   `make ir-report`, `make bist-sim` (both March tests on all 13 SRAMs over
   SPI, with planted faults caught), the scan shift simulation of every bit of
   every chain, and `make em` listing everything over 25% of the limit. Each
-  ran on run signoff-6's database (runs/netlist-sim.rst).
+  ran on run signoff-6's database (runs/netlist-sim.rst), and again on run
+  signoff-10's database signed off by hand, where the hand-off check also
+  reads the views back against the die and doc/pads.rst, the abstract is open
+  over the notch, and every target passes but `pads-check`, whose chain
+  lengths are signoff-6's (runs/release-dry-run.rst).
 - Scan data inputs in `func` and `bist`: one 40 ns bound on the scan inputs
   launched by any clock, and no hold check on them, because `test_mode` holds
   every flop's scan enable low; a bench assertion fires if the internal scan
