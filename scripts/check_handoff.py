@@ -104,7 +104,7 @@ def read_netlist(path):
     return header, ports, wires
 
 
-def parse_views(folder, pads):
+def parse_views(folder):
     """The abstract read by OpenROAD and each Liberty file by its STA, pins listed back."""
     work = folder / "logs"
     work.mkdir(exist_ok=True)
@@ -158,7 +158,7 @@ puts "PARSED"
                             capture_output=True, text=True)
     (work / "parse_views.log").write_text(result.stdout + result.stderr)
     if "PARSED" not in result.stdout:
-        raise CheckError(f"the views could not be read back (logs/parse_views.log)")
+        raise CheckError("the views could not be read back (logs/parse_views.log)")
     views = {"size": None, "lef_pins": {}, "lef_obstructions": {}, "lef_errors": [], "liberty_pins": {},
              "liberty_errors": {}}
     for line in result.stdout.splitlines():
@@ -458,7 +458,7 @@ def check(folder, def_path, pads_path, with_sta=True):
                         f"({sorted(signals - set(ports))[:3]} missing, {sorted(set(ports) - signals)[:3]} extra)")
     print(f"netlist: {len(ports)} ports, {len(pg_ports)} with the supplies, {len(wires)} internal nets")
 
-    views = parse_views(folder, pads)
+    views = parse_views(folder)
     failures += check_lef(views, pads, die, notch)
     failures += check_liberty(folder / "liberty", views, pads)
     failures += check_spef(folder / "spef", wires, ports)
