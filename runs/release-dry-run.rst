@@ -101,7 +101,8 @@ holds run signoff-6's chains of 1,057 or 1,058 flops, and signoff-10's hold
 
 doc/pads.rst must be regenerated from the release database, so it was left
 as it is. Because ``handoff`` depends on ``pads-check``, ``make handoff``
-stops there on this database, and the read-back check was run on its own.
+stops there on this database (240 s for the whole target up to that point),
+and the read-back check was run on its own.
 
 The check now counts the supply pads on each edge (one core pair on every
 edge and a second on the south, an I/O pair on every edge but the north) and
