@@ -109,9 +109,14 @@ signal-layers:
 
 # reads the per-segment currents of the last sign-off run's ir check, whatever
 # its verdict; the script fails when they are missing
+EM_TEXT ?= build/reports/em.txt
+EM_RUN ?=
+
 em:
 	openroad -python -no_init -exit scripts/check_em.py $(SIGNOFF_OUT)/ir --odb $(CHIP)/6_final.odb --self-test
-	openroad -python -no_init -exit scripts/check_em.py $(SIGNOFF_OUT)/ir --odb $(CHIP)/6_final.odb
+	openroad -python -no_init -exit scripts/check_em.py $(SIGNOFF_OUT)/ir --odb $(CHIP)/6_final.odb \
+	  --text $(EM_TEXT) --run "$(EM_RUN)"
+	openroad -python -no_init -exit scripts/check_clock_trunks.py $(CHIP)/6_final.odb --append $(EM_TEXT)
 
 # nothing but the notch's own fill cell may lie in the notch of the final GDS
 CHIP_FLOORPLAN = build/flow/floorplan/scan/floorplan.tcl
@@ -140,7 +145,7 @@ PAD_LIST = openroad -python -no_init -exit scripts/pad_list.py
 
 handoff: handoff-gds handoff-views handoff-liberty handoff-spef handoff-sdc pads-check
 	$(PYTHON) scripts/check_handoff.py --self-test
-	$(PYTHON) scripts/check_handoff.py $(HANDOFF)
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF) --def $(CHIP)/6_final.def
 
 handoff-gds:
 	test -s $(CHIP)/strait_brf.gds
@@ -188,10 +193,12 @@ pads-check:
 
 # static drop excerpt and drop map from the last sign-off run's ir check
 IR_RUN ?=
+IR_TEXT ?= runs/ir.txt
+IR_PICTURE ?= runs/ir-drop.png
 
 .PHONY: ir-report
 
 ir-report:
 	$(PYTHON) scripts/ir_report.py --self-test
-	$(PYTHON) scripts/ir_report.py $(SIGNOFF_OUT) --def $(CHIP)/6_final.def --text runs/ir.txt \
-	  --picture runs/ir-drop.png --run "$(IR_RUN)"
+	$(PYTHON) scripts/ir_report.py $(SIGNOFF_OUT) --def $(CHIP)/6_final.def --text $(IR_TEXT) \
+	  --picture $(IR_PICTURE) --run "$(IR_RUN)"

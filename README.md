@@ -139,7 +139,11 @@ Closed:
   `make ir-report`, `make bist-sim` (both March tests on all 13 SRAMs over
   SPI, with planted faults caught), the scan shift simulation of every bit of
   every chain, and `make em` listing everything over 25% of the limit. Each
-  ran on run signoff-6's database (runs/netlist-sim.rst).
+  ran on run signoff-6's database (runs/netlist-sim.rst), and again on run
+  signoff-10's database signed off by hand, where the hand-off check also
+  reads the views back against the die and doc/pads.rst, the abstract is open
+  over the notch, and every target passes but `pads-check`, whose chain
+  lengths are signoff-6's (runs/release-dry-run.rst).
 - Scan data inputs in `func` and `bist`: one 40 ns bound on the scan inputs
   launched by any clock, and no hold check on them, because `test_mode` holds
   every flop's scan enable low; a bench assertion fires if the internal scan
@@ -245,6 +249,31 @@ database and the floorplan check.
 | `make notch` | no shape of the design in the notch of the final GDS, outside the notch's fill cell |
 | `make antenna-strict` | the strict antenna deck on the final GDS (about an hour, not part of `project-checks`) |
 | `make scan-capture` | one capture on the final netlist against the RTL, after a shift through every chain |
-| `make handoff` | the hand-off views in build/handoff, then `make pads-check` against doc/pads.rst |
-| `make ir-report` | runs/ir.txt and runs/ir-drop.png from the last sign-off run's ir check |
+| `make handoff` | the hand-off views in build/handoff, `make pads-check` against doc/pads.rst, then a read-back of each view against the die and the pad list |
+| `make ir-report` | runs/ir.txt and runs/ir-drop.png (or `IR_TEXT` and `IR_PICTURE`) from the sign-off run's ir check in `SIGNOFF_OUT` |
+| `make em` | supply electromigration from the same ir check, with every element at or above 25% of the 35% limit and the pad currents per edge, then the clock trunks, written to `EM_TEXT` (build/reports/em.txt) |
 | `make -f flow/Makefile routed-picture` | runs/routed.png from the final database |
+
+## Hand-off views
+
+`make handoff` builds the views of the routed chip in `CHIP` and the sign-off
+output in `SIGNOFF_OUT` into `HANDOFF` (build/handoff by default). The views
+are not committed.
+
+| View | File in build/handoff | Target |
+|---|---|---|
+| GDS with seal ring and fill, the notch's fill in `strait_brf_notch_fill` | `gds/strait_brf.gds` | `make handoff-gds` |
+| LEF abstract, every routing layer blocked but for its keep-out over the notch | `lef/strait_brf.lef` | `make handoff-views` |
+| Netlists without and with supply pins | `netlist/strait_brf.v`, `netlist/strait_brf.pg.v` | `make handoff-views` |
+| Liberty at each locked corner, one OpenROAD session per corner | `liberty/strait_brf_<corner>.lib` | `make handoff-liberty` |
+| SPEF at each corner, as the sign-off extracted it | `spef/strait_brf_<corner>.spef` | `make handoff-spef` |
+| SDC of `func`, `shift` and `bist`, and the effective files the sign-off read | `sdc/`, `sdc/effective/` | `make handoff-sdc` |
+| Pad list from the final database | `pads.rst` | `make pads-check` |
+
+The target ends with scripts/check_handoff.py, which reads every view back.
+The GDS top cell's outline must equal the die of the final DEF. OpenROAD must
+read the abstract and each Liberty file, and both must carry the pins of
+doc/pads.rst, with one abstract pin shape centred on each bond pad. No
+obstruction of the abstract may reach into the notch. Each corner's SPEF must
+hold exactly the netlist's internal nets, because the ports meet their pad
+cells by abutment and have no wire to extract.
