@@ -77,8 +77,54 @@ was kept: the inputs of ``grt-route`` at f1d0d8e equal in content those that
 produced it, and its stamp was written for that content by hand. Only ``grt``
 runs again, from 05:00 on 2026-12-25.
 
+The first fourth-try attempt (6db1dd0) repeated the third try exactly up to
+the repairs' incremental route, which left 23 gcells of overflow. Its full
+route after that ran 30 extra iterations in 24 minutes and left three, each
+one Metal5 track over in the store channel between strips 5 and 7
+(x 1,274 to 1,282 um, y 1,411 to 1,469 um), where the channel straps' via
+stacks down to the rails take horizontal Metal5 tracks every 7.56 um. The
+stage stopped on them. Commit e4563d4 lets detailed routing start with up to
+ten such gcells after a full route, and the stage ran again from 05:57.
+
+Fourth try, global route
+------------------------
+
+.. code-block:: text
+
+   worst slack max -2.760           (full route before the repairs, two corners)
+   [INFO RSZ-0038] Inserted 122 buffers in 163 nets.
+   final |  0 | 51 | ... | -0.079 | ...         (setup repair, no rebuffering)
+   [INFO RSZ-0032] Inserted 34 hold buffers.   (+0.080 ns)
+   grt finish: overflow after the incremental route: 23
+   grt finish: overflow after the full route: 3
+   worst slack max -0.425
+   worst slack min -0.087
+
+The full route after the repairs moved nets again and cost 0.35 ns of setup,
+as the full routes of signoff-10 and the first try had. The last slew repair
+(flow/grt_final.tcl) then found 77 pins over the slew limit and 38 over
+capacitance, buffered 99 nets with 55 cells, and its incremental route left
+no overflow. 43 and 28 pins stay over in the two-corner view. The antenna
+repair put in 124 diodes.
+
+The stage's one-corner reports (``brf_5_1_grt_slack_*.rpt``, out_clk
+included):
+
+.. code-block:: text
+
+   scene check group worst_ns tns_ns failing
+   slow   max  clk           -0.425     -2.994     21
+   slow   min  clk            0.073      0.000      0
+   fast   max  clk            2.463      0.000      0
+   fast   min  clk           -0.135     -0.463      8
+
+Against issue 15's target for global route (+0.15 ns at slow), this misses
+by 0.575 ns, and hold at fast is 0.135 ns short on 8 endpoints. Both are left
+to the route stage's extraction and the eco stage, whose repair read
++0.084 ns on signoff-10's routed database.
+
 Not run
 -------
 
-Global route did not finish, so nothing after it ran. Whether the third
-try's repairs hold through the detailed route is not known.
+Detailed routing started at 06:12 (14 threads). The eco stage, the final
+stage, GDS and the sign-off had not run when this record was written.
