@@ -76,11 +76,11 @@ route, and a last slew repair before the antenna diodes), the eco stage
 (a compare per capturing clock, hold repair that keeps setup slack, buffers
 at SRAM inputs) and the tree stage (clock leaf splitting, SRAM diodes). Run
 signoff-11 (runs/signoff-11.rst) carries all of it. It kept signoff-10's
-placement, ran the tree stage at commit d8daa13, and its third try of the
-global-route stage (commit 69e826b) was still in its incremental route when
-the session ended. Its clone stands at commit 9a72441; later commits change
-only records and signoff/pending, so `make signoff` in the clone brought to
-main takes the run up from its saved stages. The
+placement and ran the tree stage at commit d8daa13. Its fourth global-route
+try (commit e4563d4) went through with three gcells of Metal5 overflow in
+the store channel, -0.425 ns of setup at slow and -0.135 ns of hold at fast,
+and its detailed routing started at 06:12 on 2026-12-25. Later stages had
+not run when this was written. The
 RTL changes since freeze are listed in the specification with their reasons.
 runs/runs.csv lists every flow run.
 
@@ -180,11 +180,13 @@ Open:
   route (runs/signoff-10.rst). Not yet judged by a routed run. The target of
   +0.15 ns at the tree stage (-0.161 ns in signoff-10) and at global route is
   not met.
-- The global-route stage of run signoff-11: its incremental route after the
-  stage's repairs rerouted 2,738 nets, ran for over half an hour and dropped
-  the trunk rule on five clock nets (GRT-0273), as run signoff-7's
-  incremental routes had. The route and eco stages lay the trunks again under their rule, but
-  the stage's length and this loss are open.
+- Global route. Every full route after a repair moves nets that the repair
+  has not seen: in run signoff-11 the repairs reached -0.079 ns, their
+  incremental route left 23 gcells of overflow, and the full route that
+  cleared it to three read -0.425 ns at slow and -0.135 ns of hold at fast.
+  The incremental routes also drop the trunk rule on five clock nets
+  (GRT-0273), which the route and eco stages lay again. The stage takes
+  about 75 minutes after its first part (`grt-route`).
 - Electrical limits at typical and fast on signoff-10's eco database:
   u_strip_0's `A_WEN` (0.511 ns against 0.476 at typical), u_strip_8's
   clock pins at fast (0.394 ns against 0.38), and two capture registers
