@@ -86,7 +86,7 @@ CHIP_CONFIG = flow/config.mk flow/chip.mk
 CTS_CONFIG = $(CHIP_CONFIG) flow/cts.mk
 ROUTE_CONFIG = $(CTS_CONFIG) flow/route.mk
 
-.PHONY: stitch cts grt-route grt route eco final gds run-stitch run-cts run-grt-route run-grt run-route run-eco run-final run-gds
+.PHONY: stitch cts grt-route grt route-dr route eco final gds run-stitch run-cts run-grt-route run-grt run-route-dr run-route run-eco run-final run-gds
 
 stitch: place
 	$(STAGE) stitch --in $(CHIP_CONFIG) flow/stitch.tcl flow/scan_stitch.tcl flow/output_registers.tcl \
@@ -114,9 +114,15 @@ grt: grt-route
 	  $(SCAN_RESULTS)/5_1_grt_unchained.odb $(SCAN_RESULTS)/5_1_grt_unchained.sdc \
 	  --out $(SCAN_RESULTS)/5_1_grt.odb -- $(MAKE) -f flow/Makefile run-grt
 
-route: grt
-	$(STAGE) route --in $(ROUTE_CONFIG) flow/detail_route.mk flow/route_fill.tcl flow/route_save.tcl \
-	  flow/antennas.tcl flow/eco_common.tcl flow/clock_ndr.tcl $(SCAN_RESULTS)/5_1_grt.odb \
+# Detailed routing is a stage of its own, so that the antenna rounds after
+# it restart from its saved database.
+route-dr: grt
+	$(STAGE) route-dr --in $(ROUTE_CONFIG) flow/detail_route.mk flow/route_fill.tcl flow/route_save.tcl \
+	  $(SCAN_RESULTS)/5_1_grt.odb --out $(SCAN_RESULTS)/5_2_route_dr.odb -- $(MAKE) -f flow/Makefile run-route-dr
+
+route: route-dr
+	$(STAGE) route --in $(ROUTE_CONFIG) flow/detail_route.mk flow/antennas.tcl flow/eco_common.tcl \
+	  flow/clock_ndr.tcl $(SCAN_RESULTS)/5_2_route_dr.odb \
 	  --out $(SCAN_RESULTS)/5_3_fillcell.odb -- $(MAKE) -f flow/Makefile run-route
 
 eco: route
@@ -178,8 +184,12 @@ run-grt:
 ANTENNA_ROUND = $(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/antennas.tcl RUN_LOG_NAME_STEM=$(1)_antennas \
 	  BRF_ANTENNA_IN=$(2) BRF_ANTENNA_OUT=$(3) BRF_ANTENNA_REPORT=$(1)_antennas
 
-run-route:
+run-route-dr:
 	$(ROUTE_ORFS) do-5_2_route
+	cp $(SCAN_RESULTS)/5_2_route.odb $(SCAN_RESULTS)/5_2_route_dr.odb
+
+run-route:
+	cp $(SCAN_RESULTS)/5_2_route_dr.odb $(SCAN_RESULTS)/5_2_route.odb
 	$(call ANTENNA_ROUND,5_2_1,5_2_route.odb,5_2_route_antennas_1.odb)
 	$(call ANTENNA_ROUND,5_2_2,5_2_route_antennas_1.odb,5_2_route_antennas.odb)
 	cp $(SCAN_RESULTS)/5_2_route_antennas.odb $(SCAN_RESULTS)/5_2_route.odb
