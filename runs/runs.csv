@@ -70,4 +70,4 @@ signoff-10,make signoff from a clean clone of 0e525ca (tree stage and earlier ke
 signoff-10-route,sign-off timing (--only slack) on signoff-10's routed database before the antenna rounds and the eco,-0.526,-8.047,-0.153,,0,,,"func: setup at slow 24 endpoints (23 g_stream[1] buffer writes, lane 0 s0_p01[11] -0.070); typical +2.224 and fast +3.066; hold +0.136 slow, +0.002 typical, -0.153 fast (30, strip 8 address and enable)"
 signoff-10-eco,eco stage of signoff-10 (same clone at 0e525ca) and the sign-off timing (--only slack) on its database,-0.320,-4.767,0.037,,,,,"eco view: clk -0.579 before, +0.084 after slew and setup repair, -0.232 after hold repair (three delay cells on g_strip[8].owner[0] into u_fetch), -0.320 after the route; 229 nets rerouted, 7 antenna nets then 0; stage stopped in its compare on two path groups without paths; sign-off: func slow 22 endpoints -4.77 ns, typical +1.855, fast +2.637, hold met at every corner in func and shift (+0.048 / +0.037 at fast)"
 signoff-10-byhand,final stage and GDS run by hand on signoff-10's eco database at 0e525ca after its eco compare stopped the make; whole sign-off and make em / make notch / antenna-strict,-0.320,-4.767,0.037,,0,,,"DRC, LVS, grid, macros, power, IR, gatesim, bench, coverage, equiv, crossings pass; no antenna net; hold met in every mode and corner; electrical fails at typical and fast (u_strip_0 A_WEN 0.511 ns, u_strip_8 A_CLK 0.394 ns at fast, captured[14] 364.8 fF); EM passes (worst Metal1 rail 30.8% of DCCURRENTDENSITY); notch passes; strict antenna deck 2 gates at 212.5 and 209.5"
-signoff-11,make signoff from a clean clone: tree stage at d8daa13; global route tried three times (d8daa13, 4b1726d, 69e826b),,,,,,,,"tree -0.161 ns, -1.075, 17; hold +0.255 / +0.055; first global-route try -1.693 ns, -84.8 after a setup repair that strung 164 rebuffer cells and a full route; third try: setup -0.079 ns and hold +0.080 ns in its repair view before an incremental route of 2,738 nets that ran for over 40 minutes and dropped the trunk rule on five clock nets; session ended in that route"
+signoff-11,"make signoff from a clean clone: tree stage at d8daa13; global route tried four times (d8daa13, 4b1726d, 69e826b, e4563d4); detailed route from 06:12 on 2026-12-25",-0.425,-2.994,-0.135,3,3359,,,"tree -0.161 ns, -1.075, 17; hold +0.255 / +0.055; third global-route try stopped with GRT-0232 in the incremental route after its repairs (2,738 nets); fourth: repairs to -0.079 ns / +0.080 ns, incremental route 23 gcells over, full route 3 (Metal5, store channel), then -0.425 ns (21 endpoints) at slow and -0.135 ns (8) of hold at fast in the stage's one-corner reports; detailed route 38,839 / 19,715 / 18,814 / 4,095 / 3,359 violations after iterations 0 to 4 (signoff-10: 31,386 to 23 in five), clustered in the west store channel between strips 6 and 4 where 131 SRAM diodes raised utilization from 52.0% to 56.4%; still routing when the session ended"

@@ -123,8 +123,65 @@ by 0.575 ns, and hold at fast is 0.135 ns short on 8 endpoints. Both are left
 to the route stage's extraction and the eco stage, whose repair read
 +0.084 ns on signoff-10's routed database.
 
+Detailed route
+--------------
+
+Detailed routing (14 threads) started at 06:12 and converged far more
+slowly than signoff-10's, which began from the same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - signoff-10
+     - signoff-11
+   * - 0
+     - 31,386
+     - 38,839
+   * - 1
+     - 13,331
+     - 19,715
+   * - 2
+     - 12,432
+     - 18,814
+   * - 3
+     - 448
+     - 4,095 (42 minutes)
+   * - 4
+     - 23
+     - 3,359 (about 40 minutes, mostly on one worker)
+
+Of the 4,095 markers after iteration 3, 2,947 are shorts and 1,145 spacing
+violations, 2,671 of them on Metal2, and 3,426 lie in one box of 250 by
+70 um (x 650 to 900 um, y 1,410 to 1,470 um). That is the west store
+channel between strips 6 and 4. The nets with most markers there are the
+fanout buffers' nets of a select tree of nand2 and a221oi cells (``net40602``
+drives nine of them) and the store's capture nets. The channel between x 650
+and 850 um held 1,099 cells at 52.0% on signoff-10's global-route database
+and holds 1,248 at 56.4% on this one. 131 of the new cells are the SRAM
+diodes that the tree stage puts beside each SRAM input (runs/antenna-2.rst),
+and 21 are repair buffers. The diodes therefore take the room that the
+router needed in a channel that was already the densest of the store.
+
+Next attempt
+------------
+
+The SRAM diodes stay, since the strict antenna deck needs them, but must not
+raise the channels' density. Either they go into the macro halo along each
+strip's pin edge, where no logic is placed, or the channels get a lower
+placement density (a partial blockage) so that the diodes displace logic
+out of them. Global route also moves setup by 0.35 ns with its last full
+route; an incremental route that leaves the 23 gcells of overflow to the
+detailed router would keep the repairs' -0.079 ns, but this detailed route
+shows that the channel cannot take more. Both are judged at global route and
+in the first iterations of detailed routing before the next full run.
+
+Detailed routing is now a stage of its own (``route-dr``, commit f92d0e4),
+so that the antenna rounds restart from its saved database.
+
 Not run
 -------
 
-Detailed routing started at 06:12 (14 threads). The eco stage, the final
-stage, GDS and the sign-off had not run when this record was written.
+Detailed routing was still in its fifth iteration when the session ended,
+so the antenna rounds, the eco stage, the final stage, GDS, the sign-off and
+the project checks did not run, and no figure of this run is a routed one.

@@ -79,8 +79,11 @@ signoff-11 (runs/signoff-11.rst) carries all of it. It kept signoff-10's
 placement and ran the tree stage at commit d8daa13. Its fourth global-route
 try (commit e4563d4) went through with three gcells of Metal5 overflow in
 the store channel, -0.425 ns of setup at slow and -0.135 ns of hold at fast,
-and its detailed routing started at 06:12 on 2026-12-25. Later stages had
-not run when this was written. The
+and its detailed routing, started at 06:12 on 2026-12-25, converged slowly
+(3,359 violations after five iterations, against 23 in signoff-10), nearly
+all in the west store channel, where the tree stage's SRAM diodes raised the
+placement density from 52.0% to 56.4%. The session ended with it running,
+so this run has no routed figure yet. The
 RTL changes since freeze are listed in the specification with their reasons.
 runs/runs.csv lists every flow run.
 
@@ -187,6 +190,11 @@ Open:
   The incremental routes also drop the trunk rule on five clock nets
   (GRT-0273), which the route and eco stages lay again. The stage takes
   about 75 minutes after its first part (`grt-route`).
+- Detailed routing in the store channels with the SRAM diodes: run
+  signoff-11's route left 3,359 violations after five iterations, 3,426 of
+  iteration 3's 4,095 markers in one 250 by 70 um box of the west channel
+  between strips 6 and 4 (runs/signoff-11.rst). The diodes must move into
+  the macro halo or the channels' density must come down.
 - Electrical limits at typical and fast on signoff-10's eco database:
   u_strip_0's `A_WEN` (0.511 ns against 0.476 at typical), u_strip_8's
   clock pins at fast (0.394 ns against 0.38), and two capture registers
