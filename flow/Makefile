@@ -95,7 +95,7 @@ stitch: place
 
 cts: stitch
 	$(STAGE) cts --in $(CTS_CONFIG) flow/sram_clock.tcl flow/cts.tcl flow/clock_fanout.tcl flow/clock_balance.tcl flow/unchain.tcl flow/hold.tcl \
-	  flow/sram_diodes.tcl constraints \
+	  constraints \
 	  $(SCAN_RESULTS)/3_place.odb --out $(SCAN_RESULTS)/4_cts.odb -- $(MAKE) -f flow/Makefile run-cts
 
 # Global route in two stages: the stock route with the first repair and the
@@ -110,7 +110,7 @@ grt-route: cts
 
 grt: grt-route
 	$(STAGE) grt --in $(ROUTE_CONFIG) flow/grt_finish.tcl flow/grt_final.tcl flow/grt_overflow.tcl \
-	  flow/unchain.tcl flow/cts_report.tcl flow/sram_diodes_check.tcl \
+	  flow/unchain.tcl flow/cts_report.tcl \
 	  $(SCAN_RESULTS)/5_1_grt_unchained.odb $(SCAN_RESULTS)/5_1_grt_unchained.sdc \
 	  --out $(SCAN_RESULTS)/5_1_grt.odb -- $(MAKE) -f flow/Makefile run-grt
 
@@ -127,7 +127,7 @@ route: route-dr
 
 eco: route
 	$(STAGE) eco --in $(ROUTE_CONFIG) flow/detail_route.mk flow/eco.mk flow/eco_common.tcl flow/eco_extract.tcl \
-	  flow/eco.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/clock_ndr.tcl flow/antennas.tcl flow/eco_compare.tcl flow/sram_diodes_check.tcl \
+	  flow/eco.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/clock_ndr.tcl flow/antennas.tcl flow/eco_compare.tcl \
 	  flow/sram_inputs.tcl constraints \
 	  $(SCAN_RESULTS)/5_3_fillcell.odb $(SCAN_RESULTS)/5_1_grt.sdc \
 	  --out $(SCAN_RESULTS)/5_route.odb $(SCAN_RESULTS)/5_route.sdc -- $(MAKE) -f flow/Makefile run-eco
@@ -149,14 +149,15 @@ run-stitch:
 	$(PYTHON) $(ROOT)/scripts/scan_shift_sim.py --netlist $(SCAN_RESULTS)/3_scan.v \
 	  --chains $(SCAN_RESULTS)/chains.txt --work $(ROOT)/build/scan_sim_stitch
 
-# Hold of the divided clocks is repaired in a session for each corner. The
-# SRAMs' diodes go in last, fixed in place, before global routing.
+# Hold of the divided clocks is repaired in a session for each corner. No
+# diodes go beside the SRAM pins: the SRAMs' LEFs give every input's gate area
+# and every output's diffusion, so check_antennas and the repairs after global
+# and detailed routing see those nets (runs/signoff-12.rst).
 run-cts:
 	$(SCAN_ORFS) do-4_1_cts do-4_cts
 	$(SCAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/hold.tcl RUN_LOG_NAME_STEM=4_2_hold
 	$(SCAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/hold.tcl RUN_LOG_NAME_STEM=4_3_hold_fast CORNERS=fast
 	$(SCAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/hold.tcl RUN_LOG_NAME_STEM=4_4_hold_slow CORNERS=slow
-	$(SCAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/sram_diodes.tcl RUN_LOG_NAME_STEM=4_5_sram_diodes
 	$(SCAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/cts_report.tcl RUN_LOG_NAME_STEM=brf_4_cts_report_slow \
 	  BRF_STAGE=4_cts CORNERS=slow
 	$(SCAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/cts_report.tcl RUN_LOG_NAME_STEM=brf_4_cts_report_fast \

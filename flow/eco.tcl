@@ -125,7 +125,6 @@ set_false_path -hold -to $divided_data
 # 0.09 ns, so hold buffers keep 0.1 ns of setup slack.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.1 -verbose
 report_state "after hold repair"
-source $::env(BRF_ROOT)/flow/sram_diodes_check.tcl
 
 legalize_changed $block $placed
 

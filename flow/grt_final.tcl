@@ -21,7 +21,6 @@ global_route -start_incremental -allow_congestion
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 check_placement -verbose
-source $::env(BRF_ROOT)/flow/sram_diodes_check.tcl
 brf_end_incremental "grt final" $::env(REPORTS_DIR)/congestion_final.rpt
 estimate_parasitics -global_routing
 puts "grt final: slew [sta::max_slew_violation_count] and capacitance\

@@ -52,7 +52,6 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.1 -verbose
 detailed_placement
 check_placement -verbose
-source $::env(BRF_ROOT)/flow/sram_diodes_check.tcl
 brf_end_incremental "grt finish" $::env(REPORTS_DIR)/congestion_post_hold.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
