@@ -180,3 +180,18 @@ ended within the session, so no repaired global-route slack is given here.
 Detailed routing, the antenna rounds and the antenna check on a routed
 database were not run, and neither was the stricter antenna deck. No GDS of
 this design was at hand to run it on before the change.
+
+Correction
+----------
+
+The premise above is wrong for this kit's SRAMs. Their LEFs give an
+``ANTENNAGATEAREA`` on every input pin (154, 282 and 278 inputs on the
+256x32, 256x64 and 64x64 macros; 0.20085 um2 on Metal2 at ``A_DIN[0]`` of
+the 256x32) and an ``ANTENNADIFFAREA`` on every output, and
+``check_antennas`` reads them: it was ``check_antennas`` that found the 19
+SRAM-input nets of runs/antenna-1.rst. Run signoff-10, which had no SRAM
+diodes, ended with no net over the ratio after the route stage's rounds and
+after the eco. Run signoff-11 routed the 2,152 diodes, which raised the
+placement density of the west store channel from 52.0% to 56.4%, and its
+detailed route stalled there (runs/signoff-11.rst). The step was removed
+at commit 38313a0.
