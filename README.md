@@ -74,17 +74,21 @@ corner, clock pin and SRAM pin slews and the tool's `top_layer` item open
 then slew, setup without rebuffering and hold repaired on an incremental
 route, and a last slew repair before the antenna diodes), the eco stage
 (a compare per capturing clock, hold repair that keeps setup slack, buffers
-at SRAM inputs) and the tree stage (clock leaf splitting, SRAM diodes). Run
-signoff-11 (runs/signoff-11.rst) carries all of it. It kept signoff-10's
-placement and ran the tree stage at commit d8daa13. Its fourth global-route
-try (commit e4563d4) went through with three gcells of Metal5 overflow in
-the store channel, -0.425 ns of setup at slow and -0.135 ns of hold at fast,
-and its detailed routing, started at 06:12 on 2026-12-25, converged slowly
-(3,359 violations after five iterations, against 23 in signoff-10), nearly
-all in the west store channel, where the tree stage's SRAM diodes raised the
-placement density from 52.0% to 56.4%. The session ended with it running,
-so this run has no routed figure yet. The
-RTL changes since freeze are listed in the specification with their reasons.
+at SRAM inputs) and the tree stage (clock leaf splitting). Run signoff-11
+(runs/signoff-11.rst) carried all of it with 2,152 diodes beside the SRAM
+pins; its detailed route stalled in the west store channel, where the diodes
+raised the placement density from 52.0% to 56.4%, and the session ended with
+it running. The diodes rested on a wrong premise (the kit's SRAM LEFs carry
+the antenna values that `check_antennas` reads), so commit 38313a0 removes
+them. Run signoff-12 (runs/signoff-12.rst, commit 38313a0, signoff-11's
+build copied in up to placement) went through both global-route stages in
+80 minutes with no overflow after any repair and no full route after them:
+-0.097 ns of setup at slow (11 endpoints) and -0.068 ns of hold at fast
+(14) in the stage's one-corner reports (signoff-11: -0.425 and -0.135 ns).
+Its detailed route converged (784 violations after iteration 3, 17 after
+12, in the west store channel) in 1 h 40 min, and the route stage's
+antenna rounds found 39 nets over the ratio on the routed database.
+The RTL changes since freeze are listed in the specification with their reasons.
 runs/runs.csv lists every flow run.
 
 Closed:
@@ -187,14 +191,13 @@ Open:
   has not seen: in run signoff-11 the repairs reached -0.079 ns, their
   incremental route left 23 gcells of overflow, and the full route that
   cleared it to three read -0.425 ns at slow and -0.135 ns of hold at fast.
-  The incremental routes also drop the trunk rule on five clock nets
-  (GRT-0273), which the route and eco stages lay again. The stage takes
-  about 75 minutes after its first part (`grt-route`).
-- Detailed routing in the store channels with the SRAM diodes: run
-  signoff-11's route left 3,359 violations after five iterations, 3,426 of
-  iteration 3's 4,095 markers in one 250 by 70 um box of the west channel
-  between strips 6 and 4 (runs/signoff-11.rst). The diodes must move into
-  the macro halo or the channels' density must come down.
+  Without the SRAM diodes (run signoff-12) the incremental routes left no
+  overflow and no clock net lost its trunk rule, and the stage ended at
+  -0.097 ns at slow and -0.068 ns of hold at fast, still 0.247 ns short of
+  issue 15's +0.15 ns. At the tree stage the worst 17 endpoints (-0.161 ns)
+  all start at `u_corr.u_sched.job[1]`, whose output carries a hold delay
+  cell of 0.90 ns ahead of a fanout that also feeds the sample loader's
+  setup paths (runs/signoff-12.rst).
 - Electrical limits at typical and fast on signoff-10's eco database:
   u_strip_0's `A_WEN` (0.511 ns against 0.476 at typical), u_strip_8's
   clock pins at fast (0.394 ns against 0.38), and two capture registers
@@ -212,8 +215,10 @@ Open:
   database, and `make antenna-strict` (the kit's deck changed to count a
   driver or diode only from the layer that joins it) flags two gates at
   212.5 and 209.5, within the 220 that may stand, but fails on any item
-  (runs/antenna-3.rst). The SRAM diodes (2,152, runs/antenna-2.rst) have not
-  been routed yet.
+  (runs/antenna-3.rst). The SRAM diodes of runs/antenna-2.rst are removed
+  again (the kit's SRAM LEFs give each input's gate area, which
+  `check_antennas` reads); run signoff-12 is the first routed run without
+  them since signoff-10.
 - Release 1.0 (`signoff run --release` and the hand-off from the final
   database) is not done.
 - `routing:top_layer` counts the ports' bond-pad pins on TopMetal2 as nets
