@@ -138,3 +138,130 @@ two spots of the west store channel between strips 6 and 4, at x 950 um,
 y 1,415 to 1,431 um, just east of the strips' column, and at x 832 to
 877 um, y 1,436 to 1,438 um. The route stage's antenna rounds route again
 after their repairs.
+
+Route stage
+-----------
+
+The route stage's two antenna rounds (flow/antennas.tcl) ran from 13:28 to
+14:03 and cleared both the antennas and the 17 markers:
+
+.. code-block:: text
+
+   antennas: 39 nets over the ratio on 5_2_route.odb
+   [INFO GRT-0015] Inserted 62 diodes.
+   antennas: 41 nets changed, wires of 0 more taken off (the repair takes off its own)
+   (detailed route: 1693, 86, 59, 1, 1, 0 violations)
+   antennas: 1 nets over the ratio after the round
+   [INFO GRT-0015] Inserted 2 diodes.
+   antennas: 3 nets changed, wires of 0 more taken off (the repair takes off its own)
+   (detailed route: 1012, 20, 3, 0 violations)
+   antennas: 0 nets over the ratio after the round
+
+So the routed database before the eco (``5_3_fillcell.odb``) has no marker
+and no net over the ratio (signoff-10: 35 nets, then 1, then 0). The first
+round rerouted two clock nets with their diodes (``clock_spread_5_0_net``
+and ``sens_clk_core``).
+
+Sign-off timing on the routed database before the eco
+-----------------------------------------------------
+
+The sign-off's own timing ran on the route stage's database
+(``5_3_fillcell.odb`` copied as ``6_final.odb`` into a scratch clone of
+commit febc458, which has the constraints and sign-off configuration of
+38313a0): ``signoff run signoff/strait_brf.toml --only slack -j 4`` with its
+own ``--out``, from 14:04. Worst slack in ns from each mode's and corner's
+``setup.rpt`` and ``hold.rpt``, with the number of hold endpoints listed
+below zero:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+     - Hold misses listed
+   * - ``func``, ``bist``
+     - slow
+     - +0.187
+     - +0.143
+     - 0
+   * - ``func``, ``bist``
+     - typical
+     - +2.232
+     - +0.015
+     - 0
+   * - ``func``, ``bist``
+     - fast
+     - +2.801
+     - -0.056
+     - 5
+   * - ``shift``
+     - slow
+     - +0.831
+     - +0.073
+     - 0
+   * - ``shift``
+     - typical
+     - +3.332
+     - -0.023
+     - 1
+   * - ``shift``
+     - fast
+     - +4.740
+     - -0.072
+     - 5
+
+Setup is met at every corner in every mode before any eco, so issue 15's
+target for the routed database (at least 0 in the sign-off's view) holds,
+with +0.187 ns at slow (signoff-10: -0.526 ns). The eco stage's own
+extraction read the same +0.187 ns on this database. The hold misses are
+the warp evaluator's ``c1_fy``/``c1_fx`` registers in ``func`` and ``bist``
+at fast (worst ``u_warp.c1_fy[7]`` from ``g_poly[3].value[23]``) and the
+register file's SPI command registers in ``shift`` (worst
+``u_regs.cmd_commit`` from ``u_spi.req_commit``, -0.072 ns at fast), all
+for the eco stage to repair.
+
+Eco stage
+---------
+
+The eco stage ran from 14:04 to 14:50 and passed its compare:
+
+.. code-block:: text
+
+   eco: routed, before repair
+   worst slack max 0.187
+   worst slack min -0.072
+   [INFO RSZ-0038] Inserted 20 buffers in 25 nets.
+   [INFO RSZ-0032] Inserted 115 hold buffers.
+   eco: after hold repair
+   worst slack max 0.187
+   worst slack min -0.021
+   eco: rerouted nets' wire 28539 um before, 7874 um after
+   antennas: 3 nets over the ratio on 5_4_eco.odb
+   antennas: 0 nets over the ratio after the round
+   clock      setup_before setup_after hold_before hold_after
+   clk             0.187      0.166     -0.072     -0.019
+   sens_clk        0.737      0.723      0.102      0.101
+   spi_sclk        1.853      1.853     -0.032      0.156
+
+The shift-mode session at fast (flow/eco_hold.tcl) left one scan link
+short, which its repair could not mend within its margin:
+
+.. code-block:: text
+
+   u_core.u_corr.u_xpow.z_high[59]$_DFFE_PN0P_/SCD (sg13g2_sdfrbpq_1)    1.140    1.119   -0.021 (VIOLATED)
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The compare fails a clock whose slack falls below the lower of its figure
+before the stage and zero, so ``clk``'s setup, which went from +0.187 to
++0.166 ns, passes. Issue 15 asks for a failure when either figure gets
+worse at all; the stage's rule lets hold repair spend positive setup slack,
+and its comment in flow/eco_compare.tcl still says "got worse". Both are
+listed as open. The two-corner figures that the stage prints after its route
+(``worst slack max -0.916``) include ``out_clk``'s misread output path,
+which the compare leaves out (runs/out-clk.rst).
+
+The final stage (fill, ``6_report``) ended at 14:57 and the GDS stage (seal
+ring, front- and back-end fill) followed. The sign-off run of ``make
+signoff`` starts after it.

@@ -10,8 +10,8 @@ chip has 13 SRAMs and 82 pads on an L-shaped core.
 
 ![routed layout](runs/routed.png)
 
-The picture is of the final database of run signoff-8 (drawn by `make -f
-flow/Makefile routed-picture`). The notch at the north-east corner is kept
+The picture is of the final database of run signoff-12 at commit 38313a0
+(drawn by `make -f flow/Makefile routed-picture`). The notch at the north-east corner is kept
 free for the analog block.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
@@ -86,8 +86,16 @@ build copied in up to placement) went through both global-route stages in
 -0.097 ns of setup at slow (11 endpoints) and -0.068 ns of hold at fast
 (14) in the stage's one-corner reports (signoff-11: -0.425 and -0.135 ns).
 Its detailed route converged (784 violations after iteration 3, 17 after
-12, in the west store channel) in 1 h 40 min, and the route stage's
-antenna rounds found 39 nets over the ratio on the routed database.
+12, in the west store channel) in 1 h 40 min, and the route stage's two
+antenna rounds left no marker and no net over the ratio. On that routed
+database, before any eco, the sign-off's own timing (`--only slack` in a
+scratch clone) reads setup met at every corner in every mode (+0.187 ns at
+slow) and hold short by up to 0.072 ns at fast on 5 endpoints in `func`,
+`bist` and `shift`. The eco stage then passed its compare (`clk` setup
++0.187 to +0.166 ns, hold -0.072 to -0.019 ns in its two-corner view), the
+final and GDS stages followed, and the sign-off run of `make signoff`
+started at 15:05; the session ended before its verdict, so the run's
+sign-off and project checks are still to be run on its stamped stages.
 The RTL changes since freeze are listed in the specification with their reasons.
 runs/runs.csv lists every flow run.
 
@@ -184,9 +192,11 @@ Open:
   global route moved). Main leaves `out_clk`'s setup out of the repair
   sessions, has hold repair keep 0.1 ns of setup slack, repairs setup at
   global route without rebuffering and repairs slew last on an incremental
-  route (runs/signoff-10.rst). Not yet judged by a routed run. The target of
-  +0.15 ns at the tree stage (-0.161 ns in signoff-10) and at global route is
-  not met.
+  route (runs/signoff-10.rst). On run signoff-12's routed database before
+  the eco the sign-off reads +0.187 ns at slow, so the target of at least 0
+  there is met; the sign-off's figure after the eco is not yet read. The
+  target of +0.15 ns at the tree stage (-0.161 ns) and at global route
+  (-0.097 ns in signoff-12) is not met.
 - Global route. Every full route after a repair moves nets that the repair
   has not seen: in run signoff-11 the repairs reached -0.079 ns, their
   incremental route left 23 gcells of overflow, and the full route that
@@ -219,8 +229,17 @@ Open:
   again (the kit's SRAM LEFs give each input's gate area, which
   `check_antennas` reads); run signoff-12 is the first routed run without
   them since signoff-10.
+- The eco stage's compare fails a clock only when its slack falls below the
+  lower of its figure before the stage and zero; issue 15 asks for a
+  failure on any loss. In run signoff-12 `clk` setup went from +0.187 to
+  +0.166 ns while hold repair took hold from -0.072 to -0.019 ns, which the
+  stage passed. The comment in flow/eco_compare.tcl still says "got worse".
+- Scan link hold in `shift` at fast: run signoff-12's eco left
+  `u_xpow.z_high[59]`'s scan input at -0.021 ns in the flow's view
+  (`RSZ-0064`, not repairable within the margin); the sign-off's figure is
+  not yet read.
 - Release 1.0 (`signoff run --release` and the hand-off from the final
-  database) is not done.
+  database) is not done; run signoff-12's database is its candidate.
 - `routing:top_layer` counts the ports' bond-pad pins on TopMetal2 as nets
   above Metal5; the row starts with 'tool:', and `make signal-layers` stands
   in and passes. Tried again with signoff 1.6d on run signoff-10's routed
