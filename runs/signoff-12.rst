@@ -1,5 +1,5 @@
-Run signoff-12: the store channels without the SRAM diodes (in progress)
-========================================================================
+Run signoff-12: the store channels without the SRAM diodes (sign-off not finished)
+==================================================================================
 
 Run signoff-12 is ``make signoff JOBS=12 SIGNOFF_ARGS=--record`` in a fresh
 clone of commit 38313a0 with ``../shared`` beside it, started at 10:13 UTC on
@@ -169,9 +169,9 @@ The sign-off's own timing ran on the route stage's database
 (``5_3_fillcell.odb`` copied as ``6_final.odb`` into a scratch clone of
 commit febc458, which has the constraints and sign-off configuration of
 38313a0): ``signoff run signoff/strait_brf.toml --only slack -j 4`` with its
-own ``--out``, from 14:04. Worst slack in ns from each mode's and corner's
-``setup.rpt`` and ``hold.rpt``, with the number of hold endpoints listed
-below zero:
+own ``--out``, from 14:04 to 15:22 (4,657 s). Worst slack in ns from each
+mode's and corner's ``setup.rpt`` and ``hold.rpt``, with the number of hold
+endpoints that miss as the verdict counts them:
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +180,7 @@ below zero:
      - Corner
      - Setup
      - Hold
-     - Hold misses listed
+     - Hold endpoints missing
    * - ``func``, ``bist``
      - slow
      - +0.187
@@ -195,7 +195,7 @@ below zero:
      - fast
      - +2.801
      - -0.056
-     - 5
+     - 9
    * - ``shift``
      - slow
      - +0.831
@@ -210,7 +210,20 @@ below zero:
      - fast
      - +4.740
      - -0.072
-     - 5
+     - 14
+
+The run's own lines:
+
+.. code-block:: text
+
+   FAIL  slack        56 of 62 items passed, 4657 s
+     fail hold/func/fast_1p32V_m40C: -0.055455 ns (at least 0), u_core.u_warp.g_poly[3].value[23]$_DFF_PN0_/Q to u_core.u_warp.c1_fy[7]$_DFF_PN0_/D; 9 of 9826 endpoints miss, by 0.1877 ns in all
+     fail hold/shift/typ_1p20V_25C: -0.02254 ns (at least 0), u_core.u_spi.req_commit$_DFFE_PN0P_/Q to u_core.u_regs.cmd_commit$_DFFE_PN0P_/D; 1 of 26957 endpoints miss, by 0.02254 ns in all
+     fail hold/shift/fast_1p32V_m40C: -0.071853 ns (at least 0), u_core.u_spi.req_commit$_DFFE_PN0P_/Q to u_core.u_regs.cmd_commit$_DFFE_PN0P_/D; 14 of 26957 endpoints miss, by 0.3909 ns in all
+     fail hold/bist/fast_1p32V_m40C: -0.055455 ns (at least 0), u_core.u_warp.g_poly[3].value[23]$_DFF_PN0_/Q to u_core.u_warp.c1_fy[7]$_DFF_PN0_/D; 9 of 9826 endpoints miss, by 0.1877 ns in all
+     fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row strait_brf:slack:setup/func/slow_1p08V_125C: remove the row
+     fail pending/setup/bist/slow_1p08V_125C: nothing fails under the pending row strait_brf:slack:setup/bist/slow_1p08V_125C: remove the row
+   figures: period_ns=7.5 setup_slack_ns=0.1871 hold_slack_ns=-0.071853
 
 Setup is met at every corner in every mode before any eco, so issue 15's
 target for the routed database (at least 0 in the sign-off's view) holds,
@@ -263,5 +276,27 @@ listed as open. The two-corner figures that the stage prints after its route
 which the compare leaves out (runs/out-clk.rst).
 
 The final stage (fill, ``6_report``) ended at 14:57 and the GDS stage (seal
-ring, front- and back-end fill) followed. The sign-off run of ``make
-signoff`` starts after it.
+ring, front- and back-end fill) at about 15:05, so every stage of the chip
+is commit 38313a0's (synthesis, floorplan and placement with inputs of the
+same content).
+
+Sign-off
+--------
+
+The sign-off run of ``make signoff`` started at about 15:05. When the
+session ended it had printed these groups, each passing: ``lock``,
+``design``, ``size``, ``placement``, ``structure``, ``bench`` (16 of 16),
+``antenna`` (1 of 1, on the final database), ``crossings``, ``equiv``,
+``coverage``, ``grid`` and ``macros``. The antenna check's note names only
+the pad cells' inputs as lacking ``ANTENNAGATEAREA``, which agrees with the
+SRAM LEFs' values above:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 185 s
+           note: not checked, for want of ANTENNAGATEAREA in the LEF: the inputs of sg13g2_IOPadOut16mA, bondpad_70x70
+
+The remaining groups (routing, DRC, LVS, timing, power, IR, electrical and
+the rest), the verdict and the project checks were not reached. The stages
+are stamped in the run's clone, so the next session runs the sign-off and
+the project checks on them without routing again.

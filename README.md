@@ -90,11 +90,12 @@ Its detailed route converged (784 violations after iteration 3, 17 after
 antenna rounds left no marker and no net over the ratio. On that routed
 database, before any eco, the sign-off's own timing (`--only slack` in a
 scratch clone) reads setup met at every corner in every mode (+0.187 ns at
-slow) and hold short by up to 0.072 ns at fast on 5 endpoints in `func`,
-`bist` and `shift`. The eco stage then passed its compare (`clk` setup
+slow) and hold short by up to 0.072 ns (9 endpoints at fast in `func` and
+`bist`, 14 at fast and 1 at typical in `shift`). The eco stage then passed its compare (`clk` setup
 +0.187 to +0.166 ns, hold -0.072 to -0.019 ns in its two-corner view), the
 final and GDS stages followed, and the sign-off run of `make signoff`
-started at 15:05; the session ended before its verdict, so the run's
+started at 15:05. Its first groups passed, the antenna check on the final
+database among them; the session ended before its verdict, so the run's
 sign-off and project checks are still to be run on its stamped stages.
 The RTL changes since freeze are listed in the specification with their reasons.
 runs/runs.csv lists every flow run.
