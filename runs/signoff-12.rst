@@ -283,20 +283,38 @@ same content).
 Sign-off
 --------
 
-The sign-off run of ``make signoff`` started at about 15:05. When the
-session ended it had printed these groups, each passing: ``lock``,
-``design``, ``size``, ``placement``, ``structure``, ``bench`` (16 of 16),
-``antenna`` (1 of 1, on the final database), ``crossings``, ``equiv``,
-``coverage``, ``grid`` and ``macros``. The antenna check's note names only
-the pad cells' inputs as lacking ``ANTENNAGATEAREA``, which agrees with the
-SRAM LEFs' values above:
+The sign-off run of ``make signoff`` started at about 15:05. By 15:55 it had
+printed every group but ``lvs``, ``ir``'s neighbours and the last few; these
+passed: ``lock``, ``design``, ``size``, ``placement``, ``structure``,
+``bench`` (16 of 16), ``antenna`` (on the final database), ``crossings``,
+``equiv``, ``coverage``, ``grid``, ``macros``, ``power``, ``parasitics``,
+``corners``, ``drc``, ``gatesim`` (22 of 22), ``ir``, ``exceptions`` and
+``constrained``. Its own lines for the rest:
 
 .. code-block:: text
 
-   PASS  antenna      1 of 1 items passed, 185 s
-           note: not checked, for want of ANTENNAGATEAREA in the LEF: the inputs of sg13g2_IOPadOut16mA, bondpad_70x70
+   FAIL  electrical   28 of 46 items passed, 2468 s
+           fail pending/slew/func/slow_1p08V_125C: nothing fails under the pending row ...: remove the row
+           (the same for each of the 18 electrical rows)
+   FAIL  slack        59 of 62 items passed, 2474 s
+           fail hold/shift/fast_1p32V_m40C: -0.018942 ns (at least 0), u_core.u_clkrst.out_clk$_DFF_PN0_/Q to u_core.u_corr.u_xpow.z_high[59]$_DFFE_PN0P_/SCD; 1 of 26957 endpoints miss, by 0.01894 ns in all
+           fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row strait_brf:slack:setup/func/slow_1p08V_125C: remove the row
+           fail pending/setup/bist/slow_1p08V_125C: nothing fails under the pending row strait_brf:slack:setup/bist/slow_1p08V_125C: remove the row
+   OPEN  routing      5 of 6 items passed, 2910 s
+           fail top_layer: 66 nets above Metal5: ana_io[0] on TopMetal2 ... [open: tool: ...]
+   OPEN  clocks       24 of 27 items passed, 2962 s
+           fail slew/func/typ_1p20V_25C: 161.84 ps (at most 150), u_core.u_store.g_strip[3].captured[14]$_DFF_P_/CLK; 1 of 8555 pins over
+           (the same in shift and bist)
 
-The remaining groups (routing, DRC, LVS, timing, power, IR, electrical and
-the rest), the verdict and the project checks were not reached. The stages
-are stamped in the run's clone, so the next session runs the sign-off and
-the project checks on them without routing again.
+So on this run's final database setup is met at every corner in every mode,
+every electrical limit holds, antennas, DRC and IR pass, and hold misses on
+one scan link in ``shift`` at fast by 0.019 ns (the one that the eco's
+session left at -0.021 ns). One clock pin is over 150 ps at typical
+(161.84 ps, signoff-10: 13 pins, 493.89 ps). signoff/pending drops the
+setup and electrical rows that the run asks to remove, gives the clock
+rows this run's figure and adds the shift hold row.
+
+``lvs``, the remaining groups, the verdict and the project checks were not
+reached when the session ended. The stages are stamped in the run's clone,
+so the next session runs the sign-off and the project checks on them
+without routing again.

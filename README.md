@@ -94,9 +94,12 @@ slow) and hold short by up to 0.072 ns (9 endpoints at fast in `func` and
 `bist`, 14 at fast and 1 at typical in `shift`). The eco stage then passed its compare (`clk` setup
 +0.187 to +0.166 ns, hold -0.072 to -0.019 ns in its two-corner view), the
 final and GDS stages followed, and the sign-off run of `make signoff`
-started at 15:05. Its first groups passed, the antenna check on the final
-database among them; the session ended before its verdict, so the run's
-sign-off and project checks are still to be run on its stamped stages.
+started at 15:05. By 15:55 it read setup met at every corner in every mode,
+every electrical limit met, antennas, DRC, IR, power and the gate-level
+runs passing, hold short by 0.019 ns on one scan link in `shift` at fast,
+and one clock pin at 161.84 ps against 150 at typical; LVS, the verdict and
+the project checks were not reached before the session ended, so they are
+still to be run on the run's stamped stages.
 The RTL changes since freeze are listed in the specification with their reasons.
 runs/runs.csv lists every flow run.
 
