@@ -748,34 +748,34 @@ In ``test_mode`` each chain shifts in from a sensor pad and out on an output pad
      - Scan in
      - Scan out
    * - 0
-     - 1057
+     - 1069
      - ``u_pad_sens_pix_0`` (``sens_pix[0]``)
      - ``u_pad_out_pix_0`` (``out_pix[0]``)
    * - 1
-     - 1057
+     - 1070
      - ``u_pad_sens_pix_1`` (``sens_pix[1]``)
      - ``u_pad_out_pix_1`` (``out_pix[1]``)
    * - 2
-     - 1058
+     - 1070
      - ``u_pad_sens_pix_2`` (``sens_pix[2]``)
      - ``u_pad_out_pix_2`` (``out_pix[2]``)
    * - 3
-     - 1058
+     - 1070
      - ``u_pad_sens_pix_3`` (``sens_pix[3]``)
      - ``u_pad_out_pix_3`` (``out_pix[3]``)
    * - 4
-     - 1058
+     - 1069
      - ``u_pad_sens_pix_4`` (``sens_pix[4]``)
      - ``u_pad_out_pix_4`` (``out_pix[4]``)
    * - 5
-     - 1057
+     - 1069
      - ``u_pad_sens_pix_5`` (``sens_pix[5]``)
      - ``u_pad_out_pix_5`` (``out_pix[5]``)
    * - 6
-     - 1057
+     - 1069
      - ``u_pad_sens_pix_6`` (``sens_pix[6]``)
      - ``u_pad_out_pix_6`` (``out_pix[6]``)
    * - 7
-     - 1058
+     - 1069
      - ``u_pad_sens_pix_7`` (``sens_pix[7]``)
      - ``u_pad_out_pix_7`` (``out_pix[7]``)
