@@ -8,10 +8,18 @@ position of every pad. The analog bias and temperature-sense block is not
 part of this design. It is placed in the notch of the L-shaped core and uses
 four analog pads of the ring.
 
-Measured figures below come from run signoff-6 (commit 09cb2ef,
-runs/signoff-6.rst), the last ``make signoff`` of the routed chip. That run
-ended in SIGNOFF FAIL, so the chip is not signed off. The misses are listed
-under Open items.
+Release 1.0 is cut from run signoff-12 (runs/signoff-12.rst), and every
+measured figure below comes from that run unless another is named. Its stages
+are the flow of commit 38313a0, and its ``make signoff`` ran at commit a8ea836
+with 12 jobs. The chip is not signed off. The sign-off ended in SIGNOFF OPEN
+with 26 groups passed and three open. Hold misses by 0.019 ns on one scan
+link in ``shift`` at the fast corner, one clock pin is 11.84 ps over the slew
+limit at the typical corner, and the sign-off's top-layer item counts the
+bond-pad pins on TopMetal2. The hand-off read-back check also fails on this
+database. Setup, the electrical limits, antennas, DRC, LVS and static IR drop
+pass, and so does every project check of that ``make signoff`` (the scan,
+BIST and reset simulations of the final netlist, utilization, clock trunks,
+EM, signal layers and the notch). Open items lists each miss.
 
 Outline
 -------
@@ -45,32 +53,36 @@ obstruction over it, so no signal wire or supply strap enters it. On
 Metal1 to Metal5 the obstruction is the notch itself. On TopMetal1 and
 TopMetal2 it reaches out to the inner edge of the pad row (x up to 2497.12,
 y up to 2291.98), so the core ring is cut beside the notch and runs along its
-inner edges instead. These obstructions are in the final database; the final
-DEF carries only the placement blockage.
+inner edges instead. The obstructions are held in the final database, and the
+final DEF carries the placement blockage alone.
 
 The notch's dummy fill is held in a cell of its own, ``strait_brf_notch_fill``,
 which is placed once in the top cell, unrotated, at the notch's lower-left
-corner (1722.72, 1587.60). It contains the Activ, GatPoly and metal fill that
-the finishing step draws inside the notch and nothing else, and the analog
-block replaces it at chip integration. No fill shape crosses the notch's
-edges, because the finishing step leaves a 0.42 um gap along them. The
-finishing step takes the notch from the floorplan stage's own figures, the
-same ones that place the blockage and the obstructions.
+corner (1722.72, 1587.60). It contains the fill that the finishing step
+draws inside the notch and nothing else, 73,900 shapes on Activ, GatPoly and
+Metal1 to TopMetal2 in the final GDS, and the analog block replaces it at chip
+integration. No fill shape crosses the notch's edges, because the finishing
+step leaves a 0.42 um gap along them. The finishing step takes the notch from
+the floorplan stage's own figures, the same ones that place the blockage and
+the obstructions.
 
 ``make notch`` reads the final GDS flattened and fails on any shape outside
 ``strait_brf_notch_fill`` that overlaps the notch box above. Outline layers
 (prBoundary and the boundary datatype of each layer) are not counted, because
 the die's outline covers the notch. The pad ring and the routing band below
-lie outside the box. The only shapes that the check finds on the signoff-8
-database are the N-well and pSD of the standard cells at the row ends, which
-reach 0.24 um past the notch's west edge (x 1722.96 at most), see Open items.
+lie outside the box. The standard-cell rows beside the notch end at
+x 1722.24, one site short of its west edge, so the N-well and pSD that the end
+cells draw 0.24 um past their boundary stay outside the notch. On the final
+GDS of run signoff-12 the check finds no shape in the notch outside the fill
+cell.
 
 The 42 um band between the notch's north edge and the pad row (y 2249.10 to
 2291.00) carries the routes of the three north pads that face the notch
 (``rst_n``, ``scan_en``, ``test_mode``, pad cells at x 1723 to 1963) on
-Metal2 to Metal5, west to the north arm. East of x 1923.1 the band holds no
-wire of this design up to the corner cell at x 2497, so the connections of
-``ana_io[0]`` and ``ana_io[1]`` to the notch cross nothing.
+Metal2 to Metal5, west to the north arm. East of the ``test_mode`` route,
+which ends at x 1923.0, the band holds no wire of this design up to the
+corner cell at x 2497, so the connections of ``ana_io[0]`` and ``ana_io[1]``
+to the notch cross nothing.
 
 Analog pads
 -----------
@@ -129,33 +141,33 @@ is the peak workload: full-rate imaging of a random-texture scene with both
 lanes and the correlator busy. Glitch power is left out, because the
 activity comes from a simulation without cell delays.
 
-.. list-table:: Power on the peak workload, run signoff-6 (report.json)
+.. list-table:: Power on the peak workload (report.json of the sign-off)
    :header-rows: 1
 
    * - Part
      - mW
    * - Clock network
-     - 43.5
+     - 45.5
    * - Registers
-     - 35.4
+     - 35.8
    * - Combinational logic
-     - 16.6
+     - 16.8
    * - SRAMs
      - 6.5
    * - Core on ``VDD`` (sum of the above)
-     - 102.0
+     - 104.5
    * - Pad cells
      - 73.6
    * - Total
-     - 175.6
+     - 178.2
 
-The core therefore draws 85.0 mA from ``VDD`` at the peak, and 106.3 mA at
-the 1.25 times the peak power against which the supply is sized. The
-current of each core supply pad comes from the sign-off's static analysis of
-each rail, fed at its bond pads, as ``make ir-report`` sums it at the pads
-(runs/ir.txt).
+Leakage is 0.02 mW of the total. The core therefore draws 87.1 mA from
+``VDD`` at the peak, and 108.9 mA at the 1.25 times the peak power against
+which the supply is sized. The current of each core supply pad comes from the
+sign-off's static analysis of each rail, fed at its bond pads, as
+``make ir-report`` sums it at the pads (runs/ir.txt).
 
-.. list-table:: Core supply pad currents at the peak workload, run signoff-6
+.. list-table:: Core supply pad currents at the peak workload
    :header-rows: 1
 
    * - Pad
@@ -165,15 +177,15 @@ each rail, fed at its bond pads, as ``make ir-report`` sums it at the pads
    * - ``u_pad_vdd_w``
      - west
      - (105, 1493)
-     - 31.8
+     - 33.9
    * - ``u_pad_vdd_n``
      - north
      - (1104, 2506)
-     - 7.7
+     - 8.0
    * - ``u_pad_vdd_s0``
      - south
      - (765, 105)
-     - 10.3
+     - 9.2
    * - ``u_pad_vdd_s1``
      - south
      - (1953, 105)
@@ -181,11 +193,11 @@ each rail, fed at its bond pads, as ``make ir-report`` sums it at the pads
    * - ``u_pad_vdd_e``
      - east
      - (2712, 954)
-     - 30.0
+     - 30.8
    * - ``u_pad_vss_w``
      - west
      - (105, 1399)
-     - 36.4
+     - 37.5
    * - ``u_pad_vss_n``
      - north
      - (1186, 2506)
@@ -193,19 +205,20 @@ each rail, fed at its bond pads, as ``make ir-report`` sums it at the pads
    * - ``u_pad_vss_s0``
      - south
      - (864, 105)
-     - 8.3
+     - 7.5
    * - ``u_pad_vss_s1``
      - south
      - (2052, 105)
-     - 6.2
+     - 6.1
    * - ``u_pad_vss_e``
      - east
      - (2712, 1051)
-     - 27.9
+     - 29.7
 
-The west and east pads carry nearly three quarters of each rail. The east pair and the
-second south pair face the arm beside the notch and deliver 35.3 mA of
-``VDD``, close to the 38.6 mA that the cells of the core's east half draw.
+The west and east pads carry about three quarters of each rail (74% of
+``VDD`` and 77% of ``VSS``). The east pair and the second south pair face the
+arm beside the notch and deliver 36.1 mA of ``VDD`` and 35.8 mA of ``VSS``,
+close to the 40.2 mA that the cells of the core's east half draw.
 The pad cells' own current is not in these figures. ``IOVDD`` and ``IOVSS``
 were not analysed, because they feed no logic cell or macro.
 
@@ -213,7 +226,7 @@ Static drop is limited to 2% of 1.2 V per rail at 1.25 times the peak
 power. Drop is linear in current, so the sign-off's limit at the peak itself
 is 1.6%.
 
-.. list-table:: Static drop, run signoff-6 (runs/ir.txt)
+.. list-table:: Static drop (runs/ir.txt)
    :header-rows: 1
 
    * - Rail
@@ -222,20 +235,32 @@ is 1.6%.
      - Limit
      - Place
    * - ``VDD``
-     - 16.49 mV, 1.375%
-     - 1.718%
+     - 11.18 mV, 0.931%
+     - 1.164%
      - 2%
-     - (1417.5, 556.2), south arm between the two south pairs
+     - (1390.1, 903.4), west half of the south arm
    * - ``VSS``
-     - 13.99 mV, 1.166%
-     - 1.457%
+     - 9.01 mV, 0.751%
+     - 0.938%
      - 2%
-     - (1551.6, 605.2), south arm between the two south pairs
+     - (870.5, 1474.2), west half of the south arm
+
+The part of the east half that is fed through the arm beside the notch
+reaches 1.069% on ``VDD`` and 0.864% on ``VSS`` at 1.25 times the peak, and
+the north arm 1.087% and 0.861%.
 
 ``make ir-report`` writes runs/ir.txt (the figures by rail, region and pad)
 and runs/ir-drop.png (a drop map of each rail) from the last sign-off run. It
 fails when the drop at 1.25 times the peak exceeds 2%, and when its inputs
 are missing, cannot be read or disagree with each other.
+
+``make em`` takes the current of every supply wire, via and pad connection
+from the same analysis (runs/em.txt). Each is held to 35% of the LEF's
+``DCCURRENTDENSITY`` (70% of it, derated to half), and each at or above a
+quarter of that limit is listed. No element of either rail exceeds the limit.
+The worst is a Metal1 ``VSS`` rail at (826.6, 1474.2), near the worst ``VSS``
+drop, at 33.1% of ``DCCURRENTDENSITY``. The worst ``VDD`` element, also a
+Metal1 rail, is at 26.8% (851.3, 1478.0).
 
 Clocks and resets
 -----------------
@@ -280,8 +305,8 @@ Port timing
 
 Every port budget is set at the pins, against the clock that the board
 forwards or receives. The constraints are in constraints/ (``func.sdc``,
-``shift.sdc``, ``bist.sdc`` and the files they read). Slack is that of run
-signoff-6 in mode ``func``, taken per endpoint from
+``shift.sdc``, ``bist.sdc`` and the files they read). Slack is that of the
+sign-off in mode ``func``, taken per endpoint from
 ``build/signoff/full/timing/func/<corner>/sta.tsv``. The
 slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C, each with
 5% OCV, 225 ps of setup and 50 ps of hold uncertainty.
@@ -297,37 +322,37 @@ slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C, each with
    * - ``sens_pix``, ``sens_valid``, ``sens_sof``
      - rising ``sens_clk`` at its pin
      - data valid 1.0 to 4.5 ns after the edge
-     - 0.023 ns (``sens_pix[6]`` to ``u_core.u_rx.cap_pix[6]``)
-     - 1.784 ns (``sens_pix[7]``)
+     - 1.025 ns (``sens_pix[4]`` to ``u_core.u_rx.cap_pix[4]``)
+     - 1.531 ns (``sens_pix[5]``)
    * - ``out_pix``, ``out_valid``, ``out_sof``
      - rising ``out_clk`` at its pin
      - 6.0 ns setup, 1.0 ns hold, 10 pF
-     - 4.316 ns (``out_pix[9]``)
-     - 1.950 ns (``out_pix[17]``)
+     - 4.231 ns (``out_pix[5]``)
+     - 2.124 ns (``out_pix[18]``)
    * - ``spi_mosi``, ``spi_cs_n``
      - falling ``spi_sclk`` (master's launch)
      - valid 16 ns after the falling edge
-     - 19.473 ns (``spi_mosi``)
-     - 40.874 ns (``spi_mosi``), removal 0.500 ns (``spi_cs_n``)
+     - 19.649 ns (``spi_mosi``)
+     - 40.645 ns (``spi_mosi``), removal 0.686 ns (``spi_cs_n``)
    * - ``spi_miso``
      - rising ``spi_sclk`` (master's sample)
      - valid 16 ns before the rising edge, launched on the falling edge, 10 pF
-     - 14.797 ns
-     - 42.908 ns
+     - 16.595 ns
+     - 42.335 ns
    * - ``rst_n``
      - ``clk``
      - asynchronous assertion, release within one ``clk`` period
-     - 4.430 ns, recovery 3.215 ns
+     - 4.295 ns, recovery 3.893 ns
      - no hold check
 
 The output registers sit beside their pads on one ``clk_div2`` tree, with a
-skew of 0.039 ns across the 26 registers at the slow corner, and ``out_clk``
+skew of 0.040 ns across the 26 registers at the slow corner, and ``out_clk``
 uses the same pad type (``sg13g2_IOPadOut16mA``) as the data. The 26 sensor
-capture registers see 0.119 ns of skew on ``sens_clk``. The output pads'
-Liberty capacitance limit of 2.10 pF lies below the 10 pF board load, so the
-sign-off holds each outside pin to its pad's delay tables (up to 15 pF)
-instead. In ``shift`` the tester's inputs and outputs are timed at 10 ns
-against pad ``clk`` at 40 ns.
+capture registers see 0.404 ns of skew on ``sens_clk`` at the slow corner.
+The output pads' Liberty capacitance limit of 2.10 pF lies below the 10 pF
+board load, so the sign-off holds each outside pin to its pad's delay tables
+(up to 15 pF) instead. In ``shift`` the tester's inputs and outputs are timed
+at 10 ns against pad ``clk`` at 40 ns.
 
 Reset sequence
 --------------
@@ -385,7 +410,7 @@ The flops and clock gates see ``scan_en`` only while ``test_mode`` is 1.
    * - Item
      - Implementation
    * - Chains
-     - eight, of 1,057 or 1,058 flops, chain ``i`` from ``sens_pix[i]`` to
+     - eight, of 1,069 or 1,070 flops, chain ``i`` from ``sens_pix[i]`` to
        ``out_pix[i]`` while ``test_mode`` is 1
    * - Order
      - stitched by placement, listed in ``chains.txt`` beside the final
@@ -393,7 +418,7 @@ The flops and clock gates see ``scan_en`` only while ``test_mode`` is 1.
    * - Chain ends
      - ``u_core.u_scan_out_0`` to ``_7``
    * - Falling-edge flop
-     - the ``spi_miso`` register, at the head of chain 7
+     - the ``spi_miso`` register, at the head of chain 3
    * - Clock gates
      - ``sg13g2_slgcp_1`` in ``brf_cg``, test enable from ``scan_en``
 
@@ -508,71 +533,57 @@ keep-out does.
 Open items
 ----------
 
-The items below are open in run signoff-6. Every miss of a sign-off check or
-of a project check also stands in signoff/pending with its figure.
+The items below are open in run signoff-12, and their figures are that
+run's, except the smile measurement's, which the specification gives. Every
+miss of a sign-off check also stands in signoff/pending with its figure.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (run signoff-6)
+     - Figure
      - Cause and state
-   * - Well at the row ends
-     - N-well and pSD of the end cells reach 0.24 um into the notch (525
-       shapes in the signoff-8 GDS, so ``make notch`` fails)
-     - Cell layers beyond the cell boundary. The analog block must keep its
-       well spacing from the notch's west edge.
-   * - Setup on the chain heads' scan inputs
-     - -5.057 ns at slow, -0.060 ns at fast
-     - Paths from ``sens_pix`` to scan inputs through the delay cells that
-       shift-mode hold needs, timed by the sensor's bound in ``func`` and
-       ``bist``. A scan-in register on the falling edge of the shift clock
-       would end the conflict (an RTL change).
-   * - Core setup
-     - -1.346 ns at slow, store ``run_x`` paths
-     - A net that the eco stage's route detoured after a resize.
-   * - Recovery of the ``out_clk`` register
-     - -0.203 ns at slow
-     - The core reset synchronizer reaches ``RESET_B`` through ``buf_1``
-       fanout buffers of the reset tree.
-   * - ``spi_miso`` in ``shift``
-     - -0.145 ns at slow
-     - The register to its pad against the tester's 10 ns.
-   * - Hold on store-buffer scan paths
-     - -0.481 ns at fast, -0.413 ns at slow, in every mode
-     - The eco stage's hold repair left +0.05 ns before its route, which
-       routed every clock net again.
-   * - Slew and capacitance
-     - 113 pins over the slew limit and 67 over the capacitance limit at slow
-     - Nets detoured by the eco stage's route, antenna diodes, fanout
-       buffers of the route stage.
-   * - Antennas
-     - 23 nets, worst ratio 327 against 200
-     - One antenna repair round after the eco stage.
-   * - Clock trunks
-     - ``clk_core`` 0.20 um wide on Metal3 for 95.7 um, at least 0.40 um
-       needed
-     - Nets routed under the double-width rule came out open at their Metal1
-       pins, so the eco stage routes every clock net at minimum width.
-   * - Supply current density
-     - 17 cell supply pin segments on Metal1 over 35% of
-       ``DCCURRENTDENSITY`` at the peak
-     - Rails, vias, straps and pad connections stay under the limit.
+   * - Hold on one scan link in ``shift``
+     - -0.019 ns at fast, 1 of 26,957 endpoints, from ``u_clkrst.out_clk``
+       into the scan input of ``u_corr.u_xpow.z_high[59]`` (the first link
+       of chain 2)
+     - The eco stage's hold repair in ``shift`` at fast left the link at
+       -0.021 ns in its own view and could not mend it within its margin
+       (``RSZ-0064``). Hold in ``shift`` is met at slow (+0.129 ns) and
+       typical (+0.022 ns), and in ``func`` and ``bist`` at every corner.
+   * - Clock pin slew at typical
+     - 161.84 ps against 150 ps at ``u_store.g_strip[3].captured[14]``, 1 of
+       8,555 clock pins, in ``func``, ``shift`` and ``bist``
+     - The pin's leaf (``clock_spread_6_1_net``) carries three capture
+       registers of strip 3 on 1,056 um of routed wire from one
+       ``sg13g2_buf_16``.
    * - Top routing layer
      - the sign-off counts 66 port nets above Metal5
      - Their only shapes there are the bond-pad pins on TopMetal2. No signal
-       wire lies above Metal5, which ``make signal-layers`` checks instead.
+       wire lies above Metal5, which ``make signal-layers`` checks instead
+       and passes (80,642 routed nets on Metal5 and below).
+       The row is marked as a tool limitation in signoff/pending.
+   * - Hand-off read-back
+     - ``make handoff``'s check fails on the final database
+     - Two ``sg13g2_buf_16`` clock buffers of the tree stage's clock spread
+       (``clock_spread_21_0`` and ``clock_spread_21_2``, on
+       ``clknet_leaf_7_clk_core``) drive nothing, so their output nets have
+       no wire and no parasitics in any SPEF. The tree stage is corrected
+       for the next run.
+   * - Flow timing of ``out_clk``
+     - the eco stage's two-corner view reads -0.921 ns of setup after the
+       stage, where the sign-off reads +0.166 ns at slow
+     - With both corners in one session the flow's timing view reads the
+       forwarded clock's latency short (runs/out-clk.rst). The flow's repair
+       and its compare therefore leave the ``out_clk`` group out, and the
+       sign-off times it one corner at a time.
    * - Smile measurement
      - smile converges to 55 to 70% of its value
      - The parabola peak reads about half of a fractional shift on a
        whitened peak (specification, Measurement accuracy).
    * - Cell count
-     - 62,562 logic cells without the synthesis buffers, against a plan of
-       about 31,000
-     - The correlator alone is about 30,000 cells (complex multiplier,
-       butterfly buffer, cross-power).
-   * - Flow timing of ``out_clk``
-     - the flow's own timing view misreads the ``out_clk`` group by about
-       5 ns
-     - With both corners in one session. The flow's repair therefore works on
-       the other groups only, and the sign-off times the group correctly.
+     - 63,022 logic cells, against the requirements' about 31,000 cell
+       instances
+     - The correlator's smallest setting (``BUTTERFLIES`` = 1) already
+       gives about 62,600 cells, which the specification takes as the
+       planned size. The sign-off's size check passes.
