@@ -1,5 +1,5 @@
-Run signoff-12: the store channels without the SRAM diodes (sign-off not finished)
-==================================================================================
+Run signoff-12: the store channels without the SRAM diodes
+===========================================================
 
 Run signoff-12 is ``make signoff JOBS=12 SIGNOFF_ARGS=--record`` in a fresh
 clone of commit 38313a0 with ``../shared`` beside it, started at 10:13 UTC on
@@ -315,6 +315,57 @@ setup and electrical rows that the run asks to remove, gives the clock
 rows this run's figure and adds the shift hold row.
 
 ``lvs``, the remaining groups, the verdict and the project checks were not
-reached when the session ended. The stages are stamped in the run's clone,
-so the next session runs the sign-off and the project checks on them
-without routing again.
+reached when the session ended.
+
+make signoff to its verdict
+---------------------------
+
+The next session moved the run's clone to commit a8ea836, which differs from
+38313a0 only in README.md, runs/ and signoff/pending, and ran ``make signoff
+JOBS=12 SIGNOFF_ARGS=--record`` again from 16:29 UTC. Every stage reported
+``inputs unchanged, outputs present``, so the make ran the sign-off and the
+project checks alone, on the same final database. It ended with exit code 0
+after 124 min 57 s (sign-off 64 min, project checks 61 min):
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed, 2643 s
+   OPEN  slack        59 of 60 items passed, 2648 s
+           fail hold/shift/fast_1p32V_m40C: -0.018942 ns (at least 0), u_core.u_clkrst.out_clk$_DFF_PN0_/Q to u_core.u_corr.u_xpow.z_high[59]$_DFFE_PN0P_/SCD; 1 of 26957 endpoints miss, by 0.01894 ns in all [open: ...]
+   OPEN  routing      5 of 6 items passed, 2935 s
+   OPEN  clocks       24 of 27 items passed, 2938 s
+           fail slew/func/typ_1p20V_25C: 161.84 ps (at most 150), u_core.u_store.g_strip[3].captured[14]$_DFF_P_/CLK; 1 of 8555 pins over [open: ...]
+   PASS  drc          3 of 3 items passed, 3464 s
+   PASS  ir           2 of 2 items passed, 3549 s
+   PASS  lvs          27 of 27 items passed, 3826 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN strait_brf (not signed off): 26 passed; open: routing, slack, clocks; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other group passed as in the part above (``bench`` 16 of 16,
+``gatesim`` 22 of 22, ``mutants`` 2 of 2, ``rtl`` 6 of 6). The project
+checks that followed all passed, each after its self-test failed on its
+broken copies:
+
+.. code-block:: text
+
+   SCAN SHIFT PASS: 8 chains, shift
+   SCAN SHIFT PASS: 8 chains, shift and capture against the RTL
+   BIST SIM PASS: 14N and March X on 13 SRAMs at 7.5 ns, started and read over SPI
+   RESET XSIM PASS: out_valid, out_sof, out_clk, spi_miso known from reset onwards
+   utilization of the L 54.25% (target 53.00% +- 2.00)
+   UTILIZATION PASS
+   CLOCK TRUNKS PASS
+   EM PASS
+   PASS signal layers: 80642 routed nets on Metal5 and below; ports above it only on their bond pads
+   notch (1722.72,1587.6;2457.12,2249.1): 0 shapes outside strait_brf_notch_fill lie in it
+   NOTCH PASS
+
+The scan capture compares 7,844 of the 8,555 flops with the RTL (the other
+711 are loaded with their reset value). runs/signoff.csv holds the run's
+figures (setup +0.166 ns, hold -0.019 ns, 178.15 mW, 4.78 m of wire).
+
+The run is therefore ``SIGNOFF OPEN``: the three open items are those of
+signoff/pending, and no check failed outside it. The two sign-off misses are
+traced in runs/closure-13-prep.rst. Release 1.0 is cut from this run
+(runs/release-1.0.rst).
