@@ -369,3 +369,12 @@ The run is therefore ``SIGNOFF OPEN``: the three open items are those of
 signoff/pending, and no check failed outside it. The two sign-off misses are
 traced in runs/closure-13-prep.rst. Release 1.0 is cut from this run
 (runs/release-1.0.rst).
+
+Strict antenna deck
+-------------------
+
+``make antenna-strict`` ran once on the run's final GDS (53 min) and flags
+six gate shapes, in three pairs, on Metal3 and counted again on each layer
+above (30 items), at ratios of 205.8, 205.2 and 200.4 against 200. All are
+within the 220 that may stand; the target fails on any item. Run
+signoff-10's database had two, at 212.5 and 209.5 (runs/antenna-3.rst).
