@@ -41,6 +41,35 @@ proc clock_input { inst } {
   return "NULL"
 }
 
+# dead buffers
+# A gate moved onto its branch can leave the leaf buffer that drove it with no
+# load (two buf_16 of the clock spread in run signoff-12, whose nets then had
+# no wire and no parasitics). Such a buffer and its net go, and so does every
+# buffer above that drove nothing else.
+proc remove_dead_buffers { net } {
+  while { $net != "NULL" } {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        incr loads
+      }
+    }
+    set driver [net_driver $net]
+    if { $loads || [llength [$net getBTerms]] || $driver == "NULL" } {
+      return
+    }
+    set inst [$driver getInst]
+    if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      return
+    }
+    set upstream [[clock_input $inst] getNet]
+    puts "clock balance: [$inst getName] drives nothing, removed with [$net getName]"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
 # Each register on the core clock belongs to the tree of the first cell above
 # it that is not a buffer: a clock gate, or the pad for the register tree.
 proc tree_latencies { block pad_net } {
@@ -194,6 +223,7 @@ if { $branches } {
     set now [lindex [dict get $after $key] 0]
     if { abs($now - $reference) < abs($before - $reference) } {
       puts [format "clock balance: %s branch kept, %.3f ns to %.3f ns" $key $before $now]
+      remove_dead_buffers $original
       continue
     }
     puts [format "clock balance: %s branch removed, %.3f ns would become %.3f ns" $key $before $now]
