@@ -89,7 +89,7 @@ ROUTE_CONFIG = $(CTS_CONFIG) flow/route.mk
 .PHONY: stitch cts grt-route grt route-dr route eco final gds run-stitch run-cts run-grt-route run-grt run-route-dr run-route run-eco run-final run-gds
 
 stitch: place
-	$(STAGE) stitch --in $(CHIP_CONFIG) flow/stitch.tcl flow/scan_stitch.tcl flow/output_registers.tcl \
+	$(STAGE) stitch --in $(CHIP_CONFIG) flow/stitch.tcl flow/scan_stitch.tcl flow/scan_links.tcl flow/output_registers.tcl \
 	  constraints scripts/scan_shift_sim.py $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc \
 	  --out $(SCAN_RESULTS)/3_place.odb -- $(MAKE) -f flow/Makefile run-stitch
 

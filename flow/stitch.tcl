@@ -4,6 +4,7 @@ read_sdc $::env(BRF_ROOT)/constraints/flow.sdc
 
 source $::env(BRF_ROOT)/flow/output_registers.tcl
 source $::env(BRF_ROOT)/flow/scan_stitch.tcl
+source $::env(BRF_ROOT)/flow/scan_links.tcl
 
 # scan enable and long scan nets
 estimate_parasitics -placement
