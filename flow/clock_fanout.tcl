@@ -114,6 +114,64 @@ proc drives_pad { net } {
   return 0
 }
 
+# Sinks on either side of a macro also go to branches of their own. No
+# vertical routing layer crosses a macro (Metal2 and Metal4 are obstructed,
+# and signals stop at Metal5, which runs across), so a leaf with sinks above
+# and below one is routed around its end. In run signoff-12 the centre of one
+# group fell on the strip 5 SRAM, the legalizer moved its buffer to that
+# SRAM's south edge, and g_strip[3].captured[14], 320 um north of it beyond
+# the strip 5 and strip 3 SRAMs, read 161.84 ps at the typical corner on
+# 1,056 um of leaf wire.
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend ::macro_boxes [$inst getBBox]
+  }
+}
+
+proc macro_between { first second } {
+  lassign $first x1 y1
+  lassign $second x2 y2
+  foreach box $::macro_boxes {
+    if { [$box xMin] <= min($x1, $x2) && [$box xMax] >= max($x1, $x2)
+         && [$box yMin] >= min($y1, $y2) && [$box yMax] <= max($y1, $y2) } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# groups of sinks with no macro between a sink and the rest of its group
+proc macro_sides { keyed } {
+  set sides {}
+  foreach member $keyed {
+    set joined [list $member]
+    set others {}
+    foreach side $sides {
+      set near 0
+      foreach other $side {
+        if { ![macro_between $member $other] } {
+          set near 1
+          break
+        }
+      }
+      if { $near } {
+        set joined [concat $joined $side]
+      } else {
+        lappend others $side
+      }
+    }
+    set sides [linsert $others end $joined]
+  }
+
+  # members keep the leaf's order, so that a leaf on one side splits as before
+  set ordered {}
+  foreach side $sides {
+    lappend ordered [lmap member $keyed { if { $member ni $side } { continue }; set member }]
+  }
+  return $ordered
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set spread_limit [expr { 400 * $dbu }]
 set spread_split 0
@@ -148,8 +206,6 @@ foreach net $clock_nets {
   if { $sinks == 0 || $output_registers } {
     continue
   }
-  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
-  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
 
   # the out_clk register keeps the one buffer below, beside its multiplexer
   set driven_by_mux 0
@@ -163,37 +219,44 @@ foreach net $clock_nets {
   }
   set reach [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-  if { $reach <= $spread_limit || $driven_by_mux } {
+  set sides [macro_sides $keyed]
+  if { ($reach <= $spread_limit && [llength $sides] == 1) || $driven_by_mux } {
     continue
   }
-  set keyed [lsort -integer -index [expr { $width >= $height ? 0 : 1 }] $keyed]
-  set count [llength $keyed]
-  set groups [expr { max(1, min($count, int(ceil(double($width + $height) / $spread_limit)))) }]
-  set size [expr { ($count + $groups - 1) / $groups }]
   set made 0
-  for { set first 0 } { $first < $count } { incr first $size } {
-    set members [lrange $keyed $first [expr { $first + $size - 1 }]]
-    set name "clock_spread_${spread_split}_$made"
-    set buffer [odb::dbInst_create $block $clock_buffer $name]
-    set branch [odb::dbNet_create $block "${name}_net"]
-    $branch setSigType CLOCK
-    set sum_x 0
-    set sum_y 0
-    foreach member $members {
-      lassign $member x y iterm
-      $iterm disconnect
-      $iterm connect $branch
-      incr sum_x $x
-      incr sum_y $y
+  foreach side $sides {
+    set xs [lmap member $side { lindex $member 0 }]
+    set ys [lmap member $side { lindex $member 1 }]
+    set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+    set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+    set side [lsort -integer -index [expr { $width >= $height ? 0 : 1 }] $side]
+    set count [llength $side]
+    set groups [expr { max(1, min($count, int(ceil(double($width + $height) / $spread_limit)))) }]
+    set size [expr { ($count + $groups - 1) / $groups }]
+    for { set first 0 } { $first < $count } { incr first $size } {
+      set members [lrange $side $first [expr { $first + $size - 1 }]]
+      set name "clock_spread_${spread_split}_$made"
+      set buffer [odb::dbInst_create $block $clock_buffer $name]
+      set branch [odb::dbNet_create $block "${name}_net"]
+      $branch setSigType CLOCK
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        lassign $member x y iterm
+        $iterm disconnect
+        $iterm connect $branch
+        incr sum_x $x
+        incr sum_y $y
+      }
+      [signal_pin $buffer INPUT] connect $net
+      [signal_pin $buffer OUTPUT] connect $branch
+      $buffer setLocation [expr { $sum_x / [llength $members] }] [expr { $sum_y / [llength $members] }]
+      $buffer setPlacementStatus PLACED
+      incr made
     }
-    [signal_pin $buffer INPUT] connect $net
-    [signal_pin $buffer OUTPUT] connect $branch
-    $buffer setLocation [expr { $sum_x / [llength $members] }] [expr { $sum_y / [llength $members] }]
-    $buffer setPlacementStatus PLACED
-    incr made
   }
-  puts [format "clock fanout: %s reaches over %.0f um, %d buffers at its loads" [$net getName] \
-    [expr { double($reach) / $dbu }] $made]
+  puts [format "clock fanout: %s reaches over %.0f um, %d sides of macros, %d buffers at its loads" \
+    [$net getName] [expr { double($reach) / $dbu }] [llength $sides] $made]
   incr spread_split
 }
 
