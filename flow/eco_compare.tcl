@@ -1,6 +1,10 @@
 # Worst setup and hold of each clock's paths after the eco stage, against the
 # routed database before it, both from the same extraction and corner scaling
-# (flow/eco_common.tcl). The stage fails when either got worse for any clock.
+# (flow/eco_common.tcl). The stage fails when a clock's worst setup or hold
+# gets worse and ends below the margin that the eco's repairs keep (0.1 ns of
+# setup in flow/eco.tcl, HOLD_SLACK_MARGIN of hold). Hold repair spends setup
+# slack above that margin by design, and a reroute moves slack by a few
+# picoseconds, so a loss above the margin stays in the table alone.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(BRF_ROOT)/flow/eco_common.tcl
 load_design $::env(BRF_ECO_FINAL) 5_1_grt.sdc
@@ -20,6 +24,8 @@ foreach line [split [string trim [read $figures]] "\n"] {
 }
 close $figures
 
+set setup_margin 0.1
+set hold_margin $::env(HOLD_SLACK_MARGIN)
 set worse 0
 set table [open $::out_dir/slack.txt w]
 puts $table [format "%-10s %10s %10s %10s %10s" clock setup_before setup_after hold_before hold_after]
@@ -31,7 +37,9 @@ foreach line [clock_slacks] {
   lassign [dict get $before $clock] setup_before hold_before
   puts $table [format "%-10s %10.3f %10.3f %10.3f %10.3f" $clock $setup_before $setup $hold_before $hold]
   # a picosecond of room for the extraction's rounding
-  if { $setup < min($setup_before, 0.0) - 0.001 || $hold < min($hold_before, 0.0) - 0.001 } {
+  set setup_lost [expr { $setup < $setup_before - 0.001 && $setup < $setup_margin }]
+  set hold_lost [expr { $hold < $hold_before - 0.001 && $hold < $hold_margin }]
+  if { $setup_lost || $hold_lost } {
     puts "eco: $clock got worse, setup $setup_before to $setup ns, hold $hold_before to $hold ns"
     incr worse
   }
