@@ -336,7 +336,8 @@ def check_chains(block, scan_flops):
             failures.append(f"chains: {inst.getName()} has no scan input")
             continue
         driver_of[inst.getName()] = net
-    ends = sorted(inst for inst in block.getInsts() if re.search(r"u_scan_out_\d+$", inst.getName()))
+    ends = sorted((inst for inst in block.getInsts() if re.search(r"u_scan_out_\d+$", inst.getName())),
+                  key=lambda inst: inst.getName())
     if len(ends) != CHAINS:
         failures.append(f"chains: {len(ends)} chain ends, not {CHAINS}")
     seen = set()

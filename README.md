@@ -155,9 +155,12 @@ Open:
   Measurement accuracy).
 - Mutants over all modules meet the bar with no margin (26 of 30); the four
   survivors are described in runs/mutants.rst.
-- `scripts/check_floorplan.py --chains` stops with a TypeError when it sorts
-  the chain ends of a stitched database; it is not part of any target on
-  that database.
+- The chain part of `scripts/check_floorplan.py` runs only on a stitched
+  database, which no target gives it, and it has no self-test of its own. It
+  stopped with a TypeError when it sorted the chain ends; since the fix it
+  traces all eight chains of signoff-12's stitched placement with no finding
+  (the same run then fails its utilization item, which holds the unstitched
+  placement to 53%).
 
 ## Tools
 
