@@ -74,4 +74,4 @@ signoff-11,"make signoff from a clean clone: tree stage at d8daa13; global route
 signoff-12,"make signoff from a clean clone at 38313a0 (no SRAM diodes); synthesis, floorplan and placement kept from signoff-11 with unchanged inputs",-0.097,-0.582,-0.068,0,0,,,"tree -0.161 ns, -1.075, 17 (u_sched.job[1] behind a 0.90 ns hold delay cell); global route in one pass, 0 overflow after every repair, no full route after them, -0.097 ns (11) at slow and -0.068 ns (14) of hold at fast; detailed route 35,709 / 17,027 / 15,427 / 784 / 213 ... 17 after 12 iterations (1 h 40 min); antenna rounds 39 -> 1 -> 0 nets, 0 markers; sign-off timing before the eco: setup met everywhere (+0.187 ns at slow), hold -0.056 ns func/bist fast (5), -0.072 ns shift fast (5), -0.023 ns shift typical (1); eco compare clk setup +0.187 -> +0.166, hold -0.072 -> -0.019; final and GDS done; sign-off not finished in the session"
 closure-13-prep,stitch and tree stage on signoff-12's placed database with scan link buffers and the leaf split by macro sides (3 threads),-0.161,-1.075,0.053,,,,,"15 scan links off clock tree nets buffered, shift simulation passes; on a copy of signoff-12's eco database the fast shift session repairs the out_clk link from -0.024 to +0.080 ns (one hold buffer); g_strip[3].captured[14] on its own branch (tree estimate 51.3 to 18.2 ps at typical), 10 leaves split by side; setup, hold, skew and latency as signoff-12's tree stage; out_clk register stays sdfrbpq_1; not routed"
 signoff-12-final,"make signoff JOBS=12 at a8ea836 on signoff-12's stamped stages (flow of 38313a0): sign-off and project checks, 125 min",0.166,0,-0.019,0,0,1294447,54.25,"SIGNOFF OPEN: 26 groups pass; open hold/shift/fast -0.019 ns (1 endpoint, out_clk register to u_xpow.z_high[59]/SCD), clock pin slew 161.84 ps at typical (1 of 8,555), routing:top_layer (tool); every project check passes (scan shift and capture, BIST, reset, utilization 54.25% of the L, clock trunks, EM 33.1% worst, signal layers, notch); release 1.0 cut from it"
-tree-setup-1,"cts stage on signoff-13's stitched placement, the two-corner hold session without the divided clocks' setup and with the 0.3 ns setup margin (4 threads)",0.285,0.000,0.053,,,,,"signoff-13's tree stage -0.161 ns (17, u_sched.job[1] behind hold43618, 0.90 ns at slow, for a 0.041 ns hold need at u_load.ws_addr[2]); now the delay cells sit on the hold-critical branches, worst setup u_corr.sc_q[16] to u_xpow.x[14], hold +0.254 / +0.053 and 1,069 hold cells as before, skew and latency reports unchanged; global route not finished when recorded"
+tree-setup-1,"cts stage and global route on signoff-13's stitched placement, the two-corner hold session without the divided clocks' setup and with the 0.3 ns setup margin (4 and 3 threads)",0.285,0.000,0.053,,,,,"signoff-13's tree stage -0.161 ns (17, u_sched.job[1] behind hold43618, 0.90 ns at slow, for a 0.041 ns hold need at u_load.ws_addr[2]); now the delay cells sit on the hold-critical branches, worst setup u_corr.sc_q[16] to u_xpow.x[14], hold +0.254 / +0.053 and 1,069 hold cells as before, skew and latency reports unchanged; global route -0.098 ns (11, u_refit.accumulator[1] to keystone_fit[29] behind a nand3_1 driving 0.079 pF) against signoff-13's -0.104 ns (12), hold at fast +0.081 ns against +0.051 ns, 0 overflow; not routed further"

@@ -100,19 +100,22 @@ Fix
 flow/hold.tcl now leaves the divided clocks' paths out of the two-corner
 session for setup as well as for hold, and passes the setup margin
 (``SETUP_SLACK_MARGIN``, 0.3 ns) to the repair. The session's worst setup
-slack is then the real one (+0.30 ns), and the repair takes back any delay
-cell that lowers it. Each endpoint's walk then goes on to the next driver on
+slack is then the real one (+0.30 ns), and since that is under the margin,
+the repair takes back any delay cell that lowers it. Each endpoint's walk then goes on to the next driver on
 its path. The single-corner sessions for the divided clocks are unchanged but
-for the margin.
+for the margin. The global-route stage already keeps ``out_clk`` out of its
+repairs' setup view for the same reason and gives its hold repair a setup
+margin (flow/grt_finish.tcl), so the tree stage now does as that stage does.
 
 On the same placement the cell for ``ws_addr[2]`` and ``base_q[2]`` now sits
 on ``_158503_``'s output, and the one for ``column_limit_q[5]`` on
 ``fanout43082``'s output ahead of that scan input alone. ``job[1]``'s net has
-no delay cell, and the loader paths read +0.63 ns. The delay cell on the
-``spi_cs_n`` path moved behind the gate that it fed, and the asynchronous
-group's worst is now +0.535 ns. The stage still ends with 1,069 hold cells,
-and its skew, latency, output-path and SRAM-output reports match run
-signoff-13's tree stage byte for byte.
+no delay cell, and the loader paths read +0.63 ns. On the ``spi_cs_n`` path
+the delay cell now follows ``_184144_`` instead of the pad, where its input
+slew is low and it adds 0.71 ns instead of 1.53 ns, so the recovery check
+into ``spi_miso``/RESET_B reads +0.633 ns at slow. The stage still ends with
+1,069 hold cells, and its skew, latency, output-path and SRAM-output reports
+match run signoff-13's tree stage byte for byte.
 
 Results
 -------
@@ -135,6 +138,9 @@ worst paths read on the same databases one corner a session:
    * - Setup at slow, all groups (ns)
      - -0.161, -1.108 in all
      - +0.285
+   * - Recovery at slow, ``spi_cs_n`` to ``u_spi.spi_miso`` (ns)
+     - -0.041
+     - +0.633
    * - Hold at slow (ns)
      - +0.254
      - +0.254
@@ -151,12 +157,64 @@ worst paths read on the same databases one corner a session:
      - 1,069
      - 1,069
 
+Global route ran on the new tree database (``run-grt-route`` from 19:03 to
+20:10 UTC, ``run-grt`` from 20:10 to 20:39). Its first repair ended at
+-0.085 ns on ``u_refit.smile_fit[29]`` (signoff-13: -0.080 ns on the same
+endpoint), the full route after the unchaining read -0.988 ns, and the
+finish session's lines were:
+
+.. code-block:: text
+
+   final |       0 |      44 |        0 |      0 |    86 |    +0.0% |   -0.098 |       -0.4 |       -0.7 |     82 | u_core.u_refit.keystone_fit\[29\]$_DFFE_PN0P_/D
+   [INFO RSZ-0032] Inserted 199 hold buffers.
+   grt finish: overflow after the incremental route: 0
+   worst slack max -0.098
+   worst slack min 0.081
+
+The stage's one-corner reports (``brf_5_1_grt_slack_*.rpt``) against run
+signoff-13's global route of the old tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - signoff-13
+     - tree-setup-1
+   * - Setup at slow, ``clk`` (ns, endpoints)
+     - -0.104 (12), -0.795 in all
+     - -0.098 (11), -0.728 in all
+   * - Worst setup path at slow
+     - ``u_refit.accumulator[1]`` to ``u_refit.keystone_fit[29]``
+     - the same
+   * - Hold at slow, ``clk`` (ns)
+     - +0.250
+     - +0.248
+   * - Hold at fast, all groups (ns)
+     - +0.051
+     - +0.081
+   * - Worst hold path at fast
+     - not read
+     - ``u_rx.u_fifo.rd_gray[4]`` to ``g_sync[4].u_rd_gray_sync.stage[0]``
+   * - Hold cells
+     - 1,242
+     - 1,268
+
+At global route every failing endpoint is in the refit unit's fit registers
+(``keystone_fit`` and ``smile_fit``, from ``accumulator[1]`` and
+``curve[0]``), as in signoff-12 (-0.097 ns, from ``curve[1]``). The loader
+is not among them, so the change gains little there: 0.006 ns of setup and
+0.030 ns of hold at fast. On the worst path a sg13g2_nand3_1 (``_221283_``)
+drives 0.079 pF alone, with a slew of 1.076 ns and a delay of 0.936 ns. The
+library has no larger nand3, and the finish session's setup repair runs
+without rebuffering, so neither repair can split that wire. That path is the
+next step towards issue 15's +0.15 ns and was not worked on here.
+
 Not run
 -------
 
-Global route (``run-grt-route`` and ``run-grt``) was started on the new tree
-database and had not finished when this record was written, so the change is
-judged at the tree stage alone. No stage after global route ran, and the
-sign-off's view was not read. The cts stage ran at 4 threads against the 8
-that the flow pins. The correlator's gated tree is still 0.41 ns late at slow,
-and that skew is behind the three hold needs above. It was left as it is.
+Issue 15's target of +0.15 ns at slow is met at the tree stage and missed at
+global route by 0.248 ns. No stage after global route ran, and the sign-off's
+view was not read, so the change is not proven on routed wires. The cts stage
+ran at 4 threads and global route at 3, against the 8 that the flow pins. The
+correlator's gated tree is still 0.41 ns late at slow, and that skew is behind
+the three hold needs above. It was left as it is.

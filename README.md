@@ -78,9 +78,13 @@ typical.
 ## Status
 
 Release 1.0 is cut from run signoff-12 and is not signed off. Its open items
-stand in signoff/pending with their figures, and the fixes for the two
-sign-off misses are on main after the release (runs/closure-13-prep.rst),
-where run signoff-13 carries them from the scan stitch onwards.
+stand in signoff/pending with their figures. Main after the release carries
+the fixes for the two sign-off misses and the loadless clock buffers
+(runs/closure-13-prep.rst) and for the tree stage's setup
+(runs/tree-setup-1.rst). Run signoff-13 took the first three from the scan
+stitch to detailed routing (runs/signoff-13.rst); run signoff-14 carries all
+of them from the tree stage at commit 1bcd6f3 and was at global route when
+the session ended (runs/signoff-14.rst), so it is the next whole run.
 
 Closed:
 
@@ -135,9 +139,16 @@ Open:
   above Metal5; its row starts with 'tool:', and `make signal-layers` stands
   in and passes.
 - Issue 15's targets of +0.15 ns of setup at slow at the tree stage and at
-  global route are not met (-0.161 and -0.097 ns in signoff-12). At the tree
-  stage the 17 worst endpoints all start at `u_corr.u_sched.job[1]`, behind a
-  hold delay cell of 0.90 ns on a net that also feeds setup paths.
+  global route are not met in any routed run (signoff-12: -0.161 and
+  -0.097 ns). The 17 worst endpoints at the tree stage started at
+  `u_corr.u_sched.job[1]`, behind a 0.90 ns hold delay cell that the tree
+  stage's two-corner hold session placed because its setup guard read the
+  forwarded clock's misread -1.43 ns. With that session fixed the tree stage
+  reads +0.285 ns at slow on signoff-13's stitched placement, with hold
+  unchanged (runs/tree-setup-1.rst). Global route in the same trial reads
+  -0.098 ns (11 endpoints), all in `u_refit`'s `keystone_fit` and
+  `smile_fit` behind a nand3_1 that drives 0.079 pF alone, which the stage's
+  repair without rebuffering cannot split; that family is the next step.
 - The eco stage's compare in release 1.0 fails a clock only when its slack
   falls below the lower of its figure before the stage and zero. On main
   after the release it fails a clock whose worst setup or hold gets worse and
