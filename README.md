@@ -82,7 +82,7 @@ stand in signoff/pending with their figures. Main after the release carries
 the fixes for the two sign-off misses and the loadless clock buffers
 (runs/closure-13-prep.rst) and for the tree stage's setup
 (runs/tree-setup-1.rst). Run signoff-13 took the first three from the scan
-stitch to detailed routing (runs/signoff-13.rst); run signoff-14 carries all
+stitch into detailed routing, where it was stopped (runs/signoff-13.rst); run signoff-14 carries all
 of them from the tree stage at commit 1bcd6f3 and was at global route when
 the session ended (runs/signoff-14.rst), so it is the next whole run.
 
