@@ -83,8 +83,10 @@ the fixes for the two sign-off misses and the loadless clock buffers
 (runs/closure-13-prep.rst) and for the tree stage's setup
 (runs/tree-setup-1.rst). Run signoff-13 took the first three from the scan
 stitch into detailed routing, where it was stopped (runs/signoff-13.rst); run signoff-14 carries all
-of them from the tree stage at commit 1bcd6f3 and was at global route when
-the session ended (runs/signoff-14.rst), so it is the next whole run.
+of them from the tree stage at commit 1bcd6f3. It reads +0.285 ns of setup at
+slow at the tree stage and -0.098 ns at global route, with hold met at fast
+(+0.081 ns) and no overflow, and it was stopped at the start of detailed
+routing (runs/signoff-14.rst); it is the next whole run.
 
 Closed:
 
