@@ -17,9 +17,10 @@ cases:
 model-test:
 	$(PYTHON) -m pytest -q tests/model
 
-# correlator unit bench against the model
+# correlator and refit unit benches against the model
 unit:
 	$(PYTHON) tb/unit/run_corr.py
+	$(PYTHON) tb/unit/run_refit.py
 
 # top-level bench on the RTL, its coverage and mutants
 bench:

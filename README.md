@@ -187,16 +187,16 @@ PDK under `$PDK_ROOT`.
     make test
 
 This is what CI runs (`.ci/run` installs what is missing, then calls it). It
-runs the reference model's tests, the correlator's unit bench, `signoff run
-signoff/strait_brf.toml --only lock,design,bench`, the mutants, the flow
-through global placement with its checks, `signoff run --early` on the placed
-database and the floorplan check.
+runs the reference model's tests, the correlator's and the refit's unit
+benches, `signoff run signoff/strait_brf.toml --only lock,design,bench`, the
+mutants, the flow through global placement with its checks, `signoff run
+--early` on the placed database and the floorplan check.
 
 | Target | What it does |
 |---|---|
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model-test` | the reference model's tests |
-| `make unit` | the correlator's unit bench against the model |
+| `make unit` | the correlator's and the refit's unit benches against the model |
 | `make bench` | the top-level bench through `signoff` |
 | `make synth`, `make floorplan`, `make place` | the flow stages, rerun when their inputs' content changes |
 | `make early` | `signoff run --early` on the placed database |
