@@ -30,6 +30,7 @@ module brf_refit (
     SCALE_CURVE,
     SCALE_SLOPE,
     TERMS,
+    SUM,
     LIMIT,
     PREPARE,
     READ_KEYSTONE,
@@ -355,15 +356,20 @@ module brf_refit (
           accumulator <= slope_term;
           curve <= curve_term;
           multiplicand <= (curve + 48'sd1024) >>> 11;
+          state <= SUM;
+        end
+        // c1's two terms are summed in a cycle of their own, so that the limit starts from a register
+        SUM: begin
+          accumulator <= accumulator + curve;
           state <= LIMIT;
         end
         LIMIT: begin
           if (doing_smile) begin
-            smile_fit <= {limit20(48'(fit_row[0])), limit22(accumulator + curve), limit22(multiplicand)};
+            smile_fit <= {limit20(48'(fit_row[0])), limit22(accumulator), limit22(multiplicand)};
             smile_committed <= 1'b1;
             state <= IDLE;
           end else begin
-            keystone_fit <= {limit20(48'(fit_row[0])), limit22(accumulator + curve), limit22(multiplicand)};
+            keystone_fit <= {limit20(48'(fit_row[0])), limit22(accumulator), limit22(multiplicand)};
             state <= READ_KEYSTONE;
           end
         end
