@@ -1318,6 +1318,17 @@ four reads), so the warp reads the old words at least 443 cycles before refit
 writes them. This is the smallest case, at ``L = 1024`` with ``BUTTERFLIES`` =
 1 (derivation from the unit simulation's band cycles).
 
+Refit's own time is small beside a measurement. A keystone fit makes its
+first coefficient request 329 cycles after the measurement is reported (refit
+unit bench), and a smile fit is 48 cycles shorter, because it has five
+columns instead of six. Each of the four accesses that follow waits at most 8
+cycles for its grant, and a read 2 more for its data, so a band's refit ends
+within about 380 cycles of its measurement, or about 660 with a smile fit
+ahead of it. That is well before the next measurement, which comes at least
+1,812 cycles later. With the fit counted, a band's first refit write comes at
+least 2,141 cycles after the band completes, and the warp reads the old words
+at least 772 cycles before it.
+
 SRAM read path
 ~~~~~~~~~~~~~~
 
@@ -1554,3 +1565,19 @@ The RTL is frozen, and each change below has a reason from a sign-off run.
        (``ws_wdata[46]``).
      - correlator unit simulation (smile commits and the centre column's
        spectrum against the model), every bench run
+   * - Refit adds the two terms of ``c1`` into ``accumulator`` in a state of
+       its own (``SUM``, between ``TERMS`` and ``LIMIT``), so that ``LIMIT``
+       only saturates registers. A fit takes one cycle more, and every
+       coefficient word it writes is unchanged.
+     - Runs signoff-12, signoff-13 and signoff-14 at global route, slow
+       corner: every failing endpoint was a fit register of ``u_refit``. In
+       signoff-14, 11 endpoints of ``keystone_fit`` and ``smile_fit`` failed
+       (-0.098 ns, -0.728 ns in all), from ``accumulator[1]`` or
+       ``curve[0]`` through the 48-bit add and the 22-bit limit, where a
+       sg13g2_nand3_1 drove 0.079 pF with a delay of 0.936 ns.
+     - Refit unit bench against the model (3,267 writes from 2,000 fits,
+       with every field's limit reached on both sides, and the same writes
+       from the RTL before the change), every bench run, coverage and
+       mutants. At placement the fit registers go from +0.31 to +1.17 ns at
+       slow, and the refit's worst endpoint is now ``step_word`` at
+       +0.35 ns. Routed slack is not yet measured.
