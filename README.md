@@ -150,7 +150,12 @@ Open:
   unchanged (runs/tree-setup-1.rst). Global route in the same trial reads
   -0.098 ns (11 endpoints), all in `u_refit`'s `keystone_fit` and
   `smile_fit` behind a nand3_1 that drives 0.079 pF alone, which the stage's
-  repair without rebuffering cannot split; that family is the next step.
+  repair without rebuffering cannot split. Main now adds the two terms of
+  the fits' middle field (`c1`) in a cycle of their own, so the limit
+  starts from a register.
+  At placement the fit registers go from +0.31 to +1.17 ns, but the refit's
+  worst endpoint gains only 0.04 ns, as it moves to `step_word` at +0.35 ns
+  (runs/refit-sum.rst). Not yet routed.
 - The eco stage's compare in release 1.0 fails a clock only when its slack
   falls below the lower of its figure before the stage and zero. On main
   after the release it fails a clock whose worst setup or hold gets worse and
