@@ -118,7 +118,7 @@ included):
    fast   max  clk            2.463      0.000      0
    fast   min  clk           -0.135     -0.463      8
 
-Against issue 15's target for global route (+0.15 ns at slow), this misses
+Against the closure target for global route (+0.15 ns at slow), this misses
 by 0.575 ns, and hold at fast is 0.135 ns short on 8 endpoints. Both are left
 to the route stage's extraction and the eco stage, whose repair read
 +0.084 ns on signoff-10's routed database.

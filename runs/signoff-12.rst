@@ -84,7 +84,7 @@ one-corner reports (``brf_5_1_grt_slack_*.rpt``):
    slow   min  clk            0.168      0.000      0
    fast   min  clk           -0.068     -0.439     14
 
-Against issue 15's target for global route (+0.15 ns at slow) this misses by
+Against the closure target for global route (+0.15 ns at slow) this misses by
 0.247 ns (signoff-11: -0.425 ns, 21 endpoints), and hold at fast is
 0.068 ns short on 14 endpoints (signoff-11: -0.135 ns, 8), both left to the
 eco stage.
@@ -225,7 +225,7 @@ The run's own lines:
      fail pending/setup/bist/slow_1p08V_125C: nothing fails under the pending row strait_brf:slack:setup/bist/slow_1p08V_125C: remove the row
    figures: period_ns=7.5 setup_slack_ns=0.1871 hold_slack_ns=-0.071853
 
-Setup is met at every corner in every mode before any eco, so issue 15's
+Setup is met at every corner in every mode before any eco, so the closure's
 target for the routed database (at least 0 in the sign-off's view) holds,
 with +0.187 ns at slow (signoff-10: -0.526 ns). The eco stage's own
 extraction read the same +0.187 ns on this database. The hold misses are
@@ -268,7 +268,7 @@ short, which its repair could not mend within its margin:
 
 The compare fails a clock whose slack falls below the lower of its figure
 before the stage and zero, so ``clk``'s setup, which went from +0.187 to
-+0.166 ns, passes. Issue 15 asks for a failure when either figure gets
++0.166 ns, passes. The closure plan asks for a failure when either figure gets
 worse at all; the stage's rule lets hold repair spend positive setup slack,
 and its comment in flow/eco_compare.tcl still says "got worse". Both are
 listed as open. The two-corner figures that the stage prints after its route

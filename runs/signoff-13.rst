@@ -69,7 +69,7 @@ The stages' one-corner reports at slow (setup) and fast (hold), ``clk``:
 Global route now meets hold at fast without the eco, and setup is where
 signoff-12 left it. The tree stage's setup is unchanged, because its 17
 worst paths start at ``u_corr.u_sched.job[1]`` behind the hold delay cell
-that the changes do not touch; issue 15's +0.15 ns at the tree stage and at
+that the changes do not touch; the closure target of +0.15 ns at the tree stage and at
 global route are still missed.
 
 Detailed routing (14 threads) ran from 19:46 and converged as in

@@ -36,13 +36,13 @@ The stages' one-corner reports, ``clk`` at slow (setup) and fast (hold):
      - +0.081 ns
      - -0.097 ns (11) / -0.068 ns (14)
 
-The tree stage meets issue 15's +0.15 ns at slow. Hold at slow is +0.254 ns.
+The tree stage meets the closure target of +0.15 ns at slow. Hold at slow is +0.254 ns.
 
 Global route left no overflow after any repair and needed no full route
 after them. Its 11 failing endpoints are all in ``u_refit`` (``keystone_fit``
 and ``smile_fit``, from ``accumulator[1]`` or ``curve[0]``) behind a nand3_1
 that drives 0.079 pF alone, as in the trial of runs/tree-setup-1.rst, so
-global route is still 0.248 ns short of issue 15's +0.15 ns. Hold at fast
+global route is still 0.248 ns short of the closure target of +0.15 ns. Hold at fast
 is met before the eco (signoff-12: -0.068 ns on 14 endpoints).
 
 Detailed routing started at 21:48 and was stopped with the session. The

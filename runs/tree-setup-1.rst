@@ -207,12 +207,12 @@ is not among them, so the change gains little there: 0.006 ns of setup and
 drives 0.079 pF alone, with a slew of 1.076 ns and a delay of 0.936 ns. The
 library has no larger nand3, and the finish session's setup repair runs
 without rebuffering, so neither repair can split that wire. That path is the
-next step towards issue 15's +0.15 ns and was not worked on here.
+next step towards the closure target of +0.15 ns and was not worked on here.
 
 Not run
 -------
 
-Issue 15's target of +0.15 ns at slow is met at the tree stage and missed at
+The closure target of +0.15 ns at slow is met at the tree stage and missed at
 global route by 0.248 ns. No stage after global route ran, and the sign-off's
 view was not read, so the change is not proven on routed wires. The cts stage
 ran at 4 threads and global route at 3, against the 8 that the flow pins. The

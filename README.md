@@ -106,7 +106,7 @@ Closed:
   and the project checks.
 - Setup at every corner in every mode on the routed chip (+0.166 ns at slow),
   with the correlator's peak divider, the column sampler's write data and the
-  lanes' first stage registered where issue 15 asked (runs/signoff-12.rst).
+  lanes' first stage registered for the second closure round (runs/signoff-12.rst).
 - Slew, capacitance and fanout within the limits, DRC and LVS clean, no net
   over the antenna ratio, no route overflow, static IR drop and supply
   current density within their limits, clock trunks at twice minimum width,
@@ -140,7 +140,7 @@ Open:
 - `routing:top_layer` counts the ports' bond-pad pins on TopMetal2 as nets
   above Metal5; its row starts with 'tool:', and `make signal-layers` stands
   in and passes.
-- Issue 15's targets of +0.15 ns of setup at slow at the tree stage and at
+- The closure targets of +0.15 ns of setup at slow at the tree stage and at
   global route are not met in any routed run (signoff-12: -0.161 and
   -0.097 ns). The 17 worst endpoints at the tree stage started at
   `u_corr.u_sched.job[1]`, behind a 0.90 ns hold delay cell that the tree
@@ -160,8 +160,8 @@ Open:
   falls below the lower of its figure before the stage and zero. On main
   after the release it fails a clock whose worst setup or hold gets worse and
   ends below the margin that the eco's repairs keep (0.1 ns of setup, 0.08 ns
-  of hold). A loss above that margin still passes, which is short of issue
-  15's failure on any loss: hold repair spends setup slack above its margin
+  of hold). A loss above that margin still passes, which is short of the
+  closure plan's failure on any loss: hold repair spends setup slack above its margin
   by design (signoff-12's `clk`: setup +0.187 to +0.166 ns, hold -0.072 to
   -0.019 ns).
 - The strict antenna deck (`make antenna-strict`, the kit's deck with a
