@@ -8,6 +8,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(BRF_ROOT)/flow/eco_common.tcl
 load_design $::env(BRF_ANTENNA_IN) 5_1_grt.sdc
+set saved_guides [trunk_guides]
 
 set block [ord::get_db_block]
 set out $::env(RESULTS_DIR)/$::env(BRF_ANTENNA_OUT)
@@ -69,6 +70,7 @@ check_placement -verbose
 
 set after [pin_places $block]
 set changed 0
+set changed_names {}
 set rerouted 0
 foreach net [$block getNets] {
   set name [$net getName]
@@ -76,6 +78,7 @@ foreach net [$block getNets] {
     continue
   }
   incr changed
+  lappend changed_names $name
   # a clock net changes only by its own diode, and is routed afresh like a trunk
   if { [$net getSigType] == "CLOCK" } {
     puts "antennas: clock net $name rerouted with its diode"
@@ -96,6 +99,7 @@ source $::env(BRF_ROOT)/flow/clock_ndr.tcl
 # as in the eco route, global route takes only the nets without wires
 global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file ${report}_congestion.rpt
+restore_trunk_guides $saved_guides $changed_names
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect

@@ -215,3 +215,79 @@ proc unroute_changed { block before lengths_file } {
   close $lengths
   return $changed
 }
+
+# trunk guides
+# Every route after detailed routing lays the clock trunks afresh (see
+# flow/clock_ndr.tcl), and the global router then finds them other paths
+# through a full die. In run signoff-14 the antenna round after the eco laid
+# clknet_1_0_0_clk_core on 3,269 um instead of the eco route's 2,513 um, so
+# the spi clock's leaf behind it came 0.50 ns later at the fast corner, and
+# hold at the shift registers fell from +0.033 to -0.346 ns after every
+# repair had run. A trunk whose pins stay as they were is therefore routed
+# along the guides that its last wires followed, which the database keeps.
+# Those guides are taken before the global route and put back after it.
+proc trunk_guides { } {
+  set saved [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if { $rule == "NULL" || [$rule getName] != "CLOCK_TRUNK" } {
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+        [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    dict set saved [$net getName] $guides
+  }
+  if { [dict size $saved] == 0 } {
+    error "trunk guides: no net carries CLOCK_TRUNK"
+  }
+  return $saved
+}
+
+proc guides_cover_pins { net guides } {
+  foreach iterm [$net getITerms] {
+    set pin [$iterm getBBox]
+    set covered 0
+    foreach guide $guides {
+      set box [lindex $guide 2]
+      if { [$pin xMin] <= [$box xMax] && [$pin xMax] >= [$box xMin]
+           && [$pin yMin] <= [$box yMax] && [$pin yMax] >= [$box yMin] } {
+        set covered 1
+        break
+      }
+    }
+    if { !$covered } {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc restore_trunk_guides { saved changed } {
+  set block [ord::get_db_block]
+  set restored 0
+  set fresh {}
+  dict for {name guides} $saved {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      error "trunk guides: net $name is gone"
+    }
+    if { [lsearch -exact $changed $name] >= 0 || ![llength $guides] || ![guides_cover_pins $net $guides] } {
+      lappend fresh $name
+      continue
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach guide $guides {
+      lassign $guide layer via_layer box connected jumper
+      set copy [odb::dbGuide_create $net $layer $via_layer $box 0]
+      $copy setIsConnectedToTerm $connected
+      $copy setIsJumper $jumper
+    }
+    incr restored
+  }
+  puts "trunk guides: $restored trunks routed along their last guides, fresh guides for [llength $fresh]: $fresh"
+}

@@ -2,6 +2,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(BRF_ROOT)/flow/eco_common.tcl
 load_design $::env(BRF_ECO_DIR)/5_4_eco_placed.odb 5_1_grt.sdc
+set saved_guides [trunk_guides]
 set ::clock_tree_built 1
 read_sdc $::env(BRF_ROOT)/constraints/flow.sdc
 set ::out_dir $::env(RESULTS_DIR)/$::env(BRF_ECO_DIR)
@@ -13,6 +14,7 @@ set out_dir $::out_dir
 set reports $::env(REPORTS_DIR)/$::env(BRF_ECO_DIR)
 global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file ${reports}_congestion.rpt
+restore_trunk_guides $saved_guides {}
 
 filler_placement $::env(FILL_CELLS)
 check_placement

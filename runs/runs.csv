@@ -76,5 +76,5 @@ closure-13-prep,stitch and tree stage on signoff-12's placed database with scan 
 signoff-12-final,"make signoff JOBS=12 at a8ea836 on signoff-12's stamped stages (flow of 38313a0): sign-off and project checks, 125 min",0.166,0,-0.019,0,0,1294447,54.25,"SIGNOFF OPEN: 26 groups pass; open hold/shift/fast -0.019 ns (1 endpoint, out_clk register to u_xpow.z_high[59]/SCD), clock pin slew 161.84 ps at typical (1 of 8,555), routing:top_layer (tool); every project check passes (scan shift and capture, BIST, reset, utilization 54.25% of the L, clock trunks, EM 33.1% worst, signal layers, notch); release 1.0 cut from it"
 tree-setup-1,"cts stage and global route on signoff-13's stitched placement, the two-corner hold session without the divided clocks' setup and with the 0.3 ns setup margin (4 and 3 threads)",0.285,0.000,0.053,,,,,"signoff-13's tree stage -0.161 ns (17, u_sched.job[1] behind hold43618, 0.90 ns at slow, for a 0.041 ns hold need at u_load.ws_addr[2]); now the delay cells sit on the hold-critical branches, worst setup u_corr.sc_q[16] to u_xpow.x[14], hold +0.254 / +0.053 and 1,069 hold cells as before, skew and latency reports unchanged; global route -0.098 ns (11, u_refit.accumulator[1] to keystone_fit[29] behind a nand3_1 driving 0.079 pF) against signoff-13's -0.104 ns (12), hold at fast +0.081 ns against +0.051 ns, 0 overflow; not routed further"
 signoff-13,"make signoff at 74008fe (closure-13) with signoff-12's synthesis, floorplan and placement: stitch with 15 scan link buffers, tree stage with leaves split by macro side and loadless buffers removed; stopped in detailed route",-0.104,-0.795,0.051,0,77,,,"tree -0.161 ns (17) / hold +0.053 ns at fast; global route -0.104 ns (12) at slow, hold +0.051 ns at fast, no overflow after any repair; detailed route 35,291 / 16,803 / 15,205 / 657 / 142 / 98 / 82 / 77 / 77 after iterations 0 to 8, stopped at 21:13 for signoff-14"
-signoff-14,"make signoff at 1bcd6f3 with signoff-13's synthesis, floorplan, placement and stitch: tree stage's two-corner hold session without the divided clocks' setup; stopped at the start of detailed route",-0.098,-0.728,0.081,0,,,,"tree +0.285 ns (0) at slow, hold +0.254 / +0.053 ns; global route -0.098 ns (11, all u_refit keystone_fit/smile_fit behind a nand3_1 driving 0.079 pF), hold +0.081 ns at fast, no overflow after any repair; detailed route started 21:48, stopped with the session"
+signoff-14,"make signoff at 1bcd6f3 with signoff-13's synthesis, floorplan, placement and stitch, continued at 562edb3 (records only) from detailed route: tree stage's two-corner hold session without the divided clocks' setup; stopped by the eco compare",-0.098,-0.728,0.081,0,,,,"tree +0.285 ns (0) at slow, hold +0.254 / +0.053 ns; global route -0.098 ns (11, all u_refit keystone_fit/smile_fit), hold +0.081 ns at fast, no overflow; detailed route 72 min, route stage 47 / 2 / 0 antenna nets; eco: setup +0.172 ns, 80 hold buffers, eco route hold +0.033 ns; the antenna round after the eco laid clknet_1_0_0_clk_core again on 3,269 um (eco route 2,513 um), and the compare failed on clk hold -0.033 to -0.346 ns (u_regs.cmd_data[6] into u_spi.req_data[2]/SCD)"
 refit-sum,"placement with setup repair of the refit change (c1 summed in its own state, make place at 2 threads), timed with the placement of signoff-12 to signoff-14",0.299,-1.681,0.001,0,,1133238,53.75,"synthesis 63,015 logic cells and 8,556 registers (frozen RTL 63,022 and 8,555); refit fit registers +0.31 to +1.17 ns at slow, refit worst now step_word +0.351 ns (was +0.309 ns on smile_fit) and accumulator +0.418 ns; congestion route 12.09% usage, no overflow; make test passes; not stitched or routed"
