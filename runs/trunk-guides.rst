@@ -75,3 +75,61 @@ trial B. Trial B's rule is what flow/eco_common.tcl now does in every antenna
 round and in the eco route, where the eco's input keeps the route stage's
 guides, so the eco route lays the trunks where the eco's timing view saw
 them.
+
+Eco stage
+---------
+
+The whole eco stage (``make -f flow/Makefile run-eco``, repair, the shift
+mode's hold sessions at three corners, the eco route and both antenna rounds,
+then the compare) was rerun at 6 threads in a scratch clone of commit
+9eafdc0 on run signoff-14's route-stage database (``5_3_fillcell.odb``). Its
+repair is the same as signoff-14's (setup +0.172 ns, hold +0.081 ns in the
+repair's view). The eco route laid all 17 trunks along their guides and
+routed to 0 violations; the antenna round after it found 4 nets over the
+ratio and ended at 0. The stage took 53 minutes and its compare passed:
+
+.. code-block:: text
+
+   clock      setup_before setup_after hold_before hold_after
+   clk             0.172      0.185     -0.033      0.042
+   sens_clk        0.747      0.769      0.095      0.094
+   spi_sclk        1.971      1.969     -0.008      0.156
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trunk (um of wire)
+     - Route stage's end
+     - Eco route
+     - Stage's end
+     - Signoff-14's end
+   * - ``clknet_1_0_0_clk_core``
+     - 3,043
+     - 3,060
+     - 3,060
+     - 3,269
+   * - ``clknet_1_1_0_clk_core``
+     - 2,166
+     - 2,166
+     - 2,165
+     - 2,148
+   * - ``clknet_1_0_0_spi_sclk_core``
+     - 1,170
+     - 1,174
+     - 1,183
+     - 800
+   * - ``sens_clk_core``
+     - 1,421
+     - 1,457
+     - 1,467
+     - 1,467
+   * - ``clknet_0_clk_core_regs``
+     - 602
+     - 607
+     - 601
+     - 642
+
+Hold on ``clk`` ends at +0.042 ns in the compare's two-corner view, against
++0.081 ns in the repair's view, so the reroute of the changed nets and their
+neighbours still costs about 0.04 ns. The sign-off's view of this database
+was not read, and the final, gds and sign-off stages did not run on it.

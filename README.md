@@ -81,12 +81,16 @@ Release 1.0 is cut from run signoff-12 and is not signed off. Its open items
 stand in signoff/pending with their figures. Main after the release carries
 the fixes for the two sign-off misses and the loadless clock buffers
 (runs/closure-13-prep.rst) and for the tree stage's setup
-(runs/tree-setup-1.rst). Run signoff-13 took the first three from the scan
-stitch into detailed routing, where it was stopped (runs/signoff-13.rst); run signoff-14 carries all
-of them from the tree stage at commit 1bcd6f3. It reads +0.285 ns of setup at
-slow at the tree stage and -0.098 ns at global route, with hold met at fast
-(+0.081 ns) and no overflow, and it was stopped at the start of detailed
-routing (runs/signoff-14.rst); it is the next whole run.
+(runs/tree-setup-1.rst). Run signoff-14 carried all of them from the tree
+stage at commit 1bcd6f3: +0.285 ns of setup at slow at the tree stage,
+-0.098 ns at global route, and hold met at fast before the eco. It stopped in
+the eco stage's compare, because the antenna round after the eco laid a clock
+trunk of the macro tree 0.76 mm longer than the eco had timed it, and hold on
+`clk` fell to -0.346 ns (runs/signoff-14.rst). Main now lays every trunk
+again along the guides that its last wires followed (runs/trunk-guides.rst),
+and adds the refit's middle term in a cycle of its own
+(runs/refit-sum.rst). Run signoff-15 carries both from synthesis; it was
+stamped through detailed routing and goes on next (see runs/runs.csv).
 
 Closed:
 
@@ -137,6 +141,13 @@ Open:
   buffers of the tree stage (`clock_spread_21_0` and `_2`) drive nothing, so
   their nets have no wire and no parasitics. Main removes such buffers in the
   tree stage.
+- The clock trunks are laid afresh in every route after detailed routing.
+  Main routes each one again along the guides of its last wires, which kept
+  every trunk within 1% of its length in a rerun of signoff-14's last
+  antenna round (runs/trunk-guides.rst); no whole run has used it yet. The
+  macro tree's two first-level nets are 2.2 and 2.5 to 3.3 mm long without a
+  repeater, so a detour of either moves a leaf by up to 0.5 ns at the fast
+  corner; splitting them in the tree stage was not tried.
 - `routing:top_layer` counts the ports' bond-pad pins on TopMetal2 as nets
   above Metal5; its row starts with 'tool:', and `make signal-layers` stands
   in and passes.
