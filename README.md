@@ -152,21 +152,15 @@ Open:
   above Metal5; its row starts with 'tool:', and `make signal-layers` stands
   in and passes.
 - The closure targets of +0.15 ns of setup at slow at the tree stage and at
-  global route are not met in any routed run (signoff-12: -0.161 and
-  -0.097 ns). The 17 worst endpoints at the tree stage started at
-  `u_corr.u_sched.job[1]`, behind a 0.90 ns hold delay cell that the tree
-  stage's two-corner hold session placed because its setup guard read the
-  forwarded clock's misread -1.43 ns. With that session fixed the tree stage
-  reads +0.285 ns at slow on signoff-13's stitched placement, with hold
-  unchanged (runs/tree-setup-1.rst). Global route in the same trial reads
-  -0.098 ns (11 endpoints), all in `u_refit`'s `keystone_fit` and
-  `smile_fit` behind a nand3_1 that drives 0.079 pF alone, which the stage's
-  repair without rebuffering cannot split. Main now adds the two terms of
-  the fits' middle field (`c1`) in a cycle of their own, so the limit
-  starts from a register.
-  At placement the fit registers go from +0.31 to +1.17 ns, but the refit's
-  worst endpoint gains only 0.04 ns, as it moves to `step_word` at +0.35 ns
-  (runs/refit-sum.rst). Not yet routed.
+  global route are met at the tree stage (signoff-14 +0.285 ns, signoff-15
+  +0.258 ns) but in no global route (signoff-12 -0.097 ns, signoff-14
+  -0.098 ns, signoff-15 -0.300 ns). Signoff-14's misses were all in the
+  refit's fit registers, behind a nand3_1 on 0.079 pF, and main adds the
+  fits' middle term in a cycle of its own (runs/refit-sum.rst); signoff-15,
+  with that change, misses on `u_peak.numerator` behind an xnor2_1 on
+  0.101 pF and on a stream buffer (runs/signoff-15.rst). In both, a small
+  gate drives a long wire that the global-route stage's repair does not
+  buffer; buffering such wires before routing was not tried.
 - The eco stage's compare in release 1.0 fails a clock only when its slack
   falls below the lower of its figure before the stage and zero. On main
   after the release it fails a clock whose worst setup or hold gets worse and
