@@ -79,4 +79,4 @@ signoff-13,"make signoff at 74008fe (closure-13) with signoff-12's synthesis, fl
 signoff-14,"make signoff at 1bcd6f3 with signoff-13's synthesis, floorplan, placement and stitch, continued at 562edb3 (records only) from detailed route: tree stage's two-corner hold session without the divided clocks' setup; stopped by the eco compare",-0.098,-0.728,0.081,0,,,,"tree +0.285 ns (0) at slow, hold +0.254 / +0.053 ns; global route -0.098 ns (11, all u_refit keystone_fit/smile_fit), hold +0.081 ns at fast, no overflow; detailed route 72 min, route stage 47 / 2 / 0 antenna nets; eco: setup +0.172 ns, 80 hold buffers, eco route hold +0.033 ns; the antenna round after the eco laid clknet_1_0_0_clk_core again on 3,269 um (eco route 2,513 um), and the compare failed on clk hold -0.033 to -0.346 ns (u_regs.cmd_data[6] into u_spi.req_data[2]/SCD)"
 refit-sum,"placement with setup repair of the refit change (c1 summed in its own state, make place at 2 threads), timed with the placement of signoff-12 to signoff-14",0.299,-1.681,0.001,0,,1133238,53.75,"synthesis 63,015 logic cells and 8,556 registers (frozen RTL 63,022 and 8,555); refit fit registers +0.31 to +1.17 ns at slow, refit worst now step_word +0.351 ns (was +0.309 ns on smile_fit) and accumulator +0.418 ns; congestion route 12.09% usage, no overflow; make test passes; not stitched or routed"
 trunk-guides,"antenna round after the eco, and the whole eco stage, on signoff-14's databases with each trunk laid along its last guides (6 threads)",0.185,,0.042,0,0,,,"antenna round: 17 trunks on their last guides, router 1,010 / 29 / 9 / 1 / 0, clknet_1_0_0_clk_core 2,513 to 2,487 um (signoff-14's round: 3,269 um); global-route-stage guides added instead: 30 violations after seven iterations, stopped; eco stage: trunks within 3% of the route stage's lengths, compare clk setup +0.172 to +0.185 ns, hold -0.033 to +0.042 ns, passes; sign-off not read"
-signoff-15,"make signoff from a fresh clone at cde13ee (refit change), moved to 9eafdc0 (trunk guides, route and eco stages only) before the route stage; in progress",-0.300,-1.868,-0.059,0,,,,"tree +0.258 ns (0) at slow, hold +0.059 ns at fast; global route -0.300 ns (13: u_peak.numerator/denominator behind an xnor2_1 on 0.101 pF, g_stream[1] buffer[0]), hold -0.059 ns at fast (1 scan link into out_sof_q), no overflow"
+signoff-15,"make signoff from a fresh clone at cde13ee (refit change), moved to 9eafdc0 (trunk guides, route and eco stages only) before the route stage; stopped in detailed route",-0.300,-1.868,-0.059,0,,,,"tree +0.258 ns (0) at slow, hold +0.059 ns at fast; global route -0.300 ns (13: u_peak.numerator/denominator behind an xnor2_1 on 0.101 pF, g_stream[1] buffer[0]), hold -0.059 ns at fast (1 scan link into out_sof_q), no overflow; detailed route 38,081 / 18,110 / 16,959 / 1,153 / 343 / 312 / 302 after iterations 0 to 6, stopped at 03:50 for the session's end"

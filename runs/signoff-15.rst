@@ -1,5 +1,5 @@
-Run signoff-15: the refit's middle term in its own cycle, trunks laid along their guides (in progress)
-======================================================================================================
+Run signoff-15: the refit's middle term in its own cycle, trunks laid along their guides (stopped in detailed routing)
+======================================================================================================================
 
 Run signoff-15 is ``make signoff JOBS=12 SIGNOFF_ARGS=--record`` in a fresh
 clone of main, started at 01:00 UTC on 2026-12-26 at commit cde13ee. Against
@@ -73,3 +73,19 @@ receiver's ``cap_pix[13]`` (``sens_clk``) through three hold delay cells into
 ``u_tx.out_sof_q``'s scan input (``clk_div2``). The flow's constraints leave
 the scan enable free, and the eco stage's repair and its shift-mode sessions
 take such scan links up.
+
+Detailed routing
+----------------
+
+Detailed routing started at 02:20 and ran at its pinned 14 threads beside
+the eco trial of runs/trunk-guides.rst (6 threads, to 02:53) and a CI check
+of main (nice 19, to 03:20), so its times are not the stage's. It was
+stopped at 03:50 for the end of the session, after iteration 6:
+
+.. code-block:: text
+
+   38,081  18,110  16,959  1,153  343  312  302
+
+Signoff-14's detailed route stood at 90 after the same iteration and ended at
+23. The stages through global route are stamped in the run's clone, so the
+next ``make signoff`` there starts again at detailed routing.

@@ -89,8 +89,10 @@ trunk of the macro tree 0.76 mm longer than the eco had timed it, and hold on
 `clk` fell to -0.346 ns (runs/signoff-14.rst). Main now lays every trunk
 again along the guides that its last wires followed (runs/trunk-guides.rst),
 and adds the refit's middle term in a cycle of its own
-(runs/refit-sum.rst). Run signoff-15 carries both from synthesis; it was
-stamped through detailed routing and goes on next (see runs/runs.csv).
+(runs/refit-sum.rst). Run signoff-15 carries both from synthesis: +0.258 ns
+at slow at the tree stage and -0.300 ns at global route (13 endpoints). It
+was stopped in detailed routing at the end of a session, with the stages
+through global route stamped (runs/signoff-15.rst), and goes on next.
 
 Closed:
 
