@@ -137,8 +137,11 @@ floorplan rework, blocks sign-off as planned.
      - A measurement is accepted only if every peak reaches
        ``PEAK_THRESHOLD`` and every shift lies within its range. Bins of
        zero magnitude give zero. The warp clamps offsets to the windows.
-     - Bench run ``flat`` (coefficients unchanged) and the model test of a
-       flat scene. Both pass.
+       The reference band is measured against its own spectra and refit as
+       on any scene.
+     - Bench run ``flat`` (every coefficient word as the model gives it,
+       which on this scene is the loaded word) and the model test of a flat
+       scene. Both pass.
    * - R2-2
      - The next frame overwrote the column samples before the smile
        measurement had read them.

@@ -374,7 +374,9 @@ Reset sequence
 
 A write takes effect in the core within 8 core cycles of its 32nd rising
 ``spi_sclk`` edge. Setting ``pipe_reset`` or ``rx_reset`` later stops that
-part alone and keeps the registers and coefficients.
+part alone. ``pipe_reset`` restarts ``FRAME_COUNT`` and ``REFIT_COUNT`` at 0 and
+``rx_reset`` clears ``FRAME_CYCLES``. Both keep the other registers and the
+coefficients.
 
 Test mode and BIST
 ------------------
@@ -426,7 +428,8 @@ Memory BIST runs over SPI in ``func`` pin settings:
 
 1. Leave ``CTRL.rx_reset`` and ``CTRL.pipe_reset`` set (as after reset), or
    set them.
-2. Write ``CTRL`` with ``bist_start`` and both reset bits set, and
+2. Clear ``STATUS.bist_done`` and ``bist_fail`` by writing 1 to them, then
+   write ``CTRL`` with ``bist_start`` and both reset bits set, and
    ``bist_march_x`` set for March X instead of the 14N March test. A start
    without both reset bits set, before and in the written value, is refused
    and sets ``STATUS.bist_refused``.

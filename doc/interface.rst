@@ -736,6 +736,8 @@ registers are ignored.
      - 0
      - dropped sensor pairs, saturating
 
+Addresses 0x15 to 0x7F read as 0, and writes to them are ignored.
+
 Coefficient access
 ------------------
 
@@ -743,8 +745,10 @@ A coefficient word is written by writing ``COEF_ADDR``, then ``COEF_DATA3`` to
 ``COEF_DATA1`` (held in a staging register) and finally ``COEF_DATA0``, which
 writes the 64-bit word and increments ``COEF_ADDR``. It is read by reading
 ``COEF_DATA3``, which fetches the word at ``COEF_ADDR`` into the staging
-register and returns bits 63:48; ``COEF_DATA2`` and ``COEF_DATA1`` return the
-staged bits and reading ``COEF_DATA0`` increments ``COEF_ADDR``.
+register and returns bits 63:48. ``COEF_DATA2``, ``COEF_DATA1`` and
+``COEF_DATA0`` return the staging register's bits, which hold the word last
+fetched or the value last written to each, and reading ``COEF_DATA0``
+increments ``COEF_ADDR``.
 
 Requests that meet on one resource
 ----------------------------------
@@ -766,7 +770,8 @@ Requests that meet on one resource
      - warp read against the refit write of the same band
      - The warp reads pair ``k``'s words before refit of band ``2k`` or
        ``2k+1`` writes them, so new coefficients are first used in the next
-       frame.
+       frame. This holds for a frame without gaps. After a gap within the
+       frame the pair may read the old or the new words.
    * - Coefficient word
      - refit read and write against an SPI write of the same word
      - Refit reads, smooths and writes back in separate accesses. An SPI
@@ -778,6 +783,16 @@ Requests that meet on one resource
      - SPI read against a refit write of the same word
      - The read returns the word before or after the write. The order is
        free.
+   * - ``PEAK_THRESHOLD``, ``SCALE1``, ``SCALE2``, ``REFIT_CTRL``,
+       ``CTRL.refit_enable``, ``CTRL.ref_band``
+     - SPI write against measurements and fits in progress
+     - Each correlation's peak is judged against ``PEAK_THRESHOLD`` as it
+       stands when that correlation is searched. A keystone fit takes
+       ``SCALE1`` and ``SCALE2`` when refit computes it after its band's
+       measurement, and the smile fit when it is committed.
+       ``REFIT_SMOOTH`` is taken at each write-back, and ``REFIT_STRIDE``,
+       ``refit_enable`` and ``ref_band`` when a frame starts. Which
+       measurement or fit a write reaches first is free.
    * - Coefficient SRAM
      - SPI access while ``pipe_reset`` is set
      - Served. The coefficient port runs on the chip reset alone.

@@ -125,6 +125,7 @@ The sensor presents one pixel pair on ``sens_pix`` at each rising edge of
 ``sens_clk`` while ``sens_valid`` is high. Bits 11:0 are pixel ``2w`` and bits
 23:12 pixel ``2w+1``. ``sens_sof`` is high with the first pair of a frame.
 Pairs run in band order, pixel order within a band, with no gap between bands.
+``sens_valid`` may be low between pairs of a frame.
 
 Capture registers on ``sens_clk`` feed an asynchronous FIFO of 16 entries (24
 data bits and the start flag). The core side takes at most one pair per
@@ -280,7 +281,9 @@ With ``S = 5`` and 128 bands that is 26 bands in frames with ``f mod 5`` of
 consecutive frames. Software sets ``S`` to at least ``ceil(5120 / L)``. The
 reference band (``REF_BAND``, 0 or 1) is transformed in every frame. Refit
 runs only while ``REFIT_ENABLE`` is set and ``L`` is at least 768
-(``REFIT_MIN_LENGTH``); below that the correlator is idle.
+(``REFIT_MIN_LENGTH``); below that no column set is sampled, no band is
+measured and no smile fit is committed, and only a column set sampled in the
+frame before is still measured.
 
 The correlator must finish each selected band before the next selected band
 completes. When a selected band completes and its windows cannot be copied
@@ -434,7 +437,8 @@ A keystone measurement is accepted only if every window's peak is at least
 ``PEAK_THRESHOLD`` and every ``|dk_i| <= 1024`` (4 pixels). A smile
 measurement is accepted only if every column's peak is at least
 ``PEAK_THRESHOLD`` and every ``|sm_c| <= 128`` (half a band). A flat or empty
-scene fails the threshold, and the coefficients keep their values.
+scene fails the threshold in every band but the reference band, which is
+measured against its own spectra and refit as on any scene.
 
 The reset value of ``PEAK_THRESHOLD`` (2560) lies between the peaks of flat
 and textured windows in the reference model. The lowest of six window peaks
@@ -676,12 +680,14 @@ Resets
        low or ``spi_cs_n`` is high. Registers return to their reset values.
    * - ``pipe_reset`` bit
      - line counter, warp, lanes, binner, output port, correlator, refit
-     - Registers and coefficients are kept. The output port sends nothing.
-       After release the pipeline starts with the next ``sens_sof``.
+     - ``FRAME_COUNT`` and ``REFIT_COUNT`` restart at 0. The other registers
+       and the coefficients are kept. The output port sends nothing. After
+       release the pipeline starts with the next ``sens_sof``.
    * - ``rx_reset`` bit
      - receiver, both domains
      - The FIFO empties, nothing is written to the store. After release the
-       receiver waits for ``sens_sof``.
+       receiver waits for ``sens_sof``. ``FRAME_CYCLES`` reads 0 until the next
+       complete frame.
    * - ``spi_cs_n`` high
      - SPI shift register and bit counter
      - Cleared asynchronously, so a cut transfer leaves nothing behind.
@@ -712,7 +718,8 @@ the alternating data backgrounds:
 March X is: up write 5; up read 5, write A; down read A, write 5; up read 5.
 The collar beside each SRAM expands the background and compares read data.
 ``BIST_FAIL`` has one sticky bit per SRAM and ``STATUS.bist_done`` is set at
-the end. BIST leaves every SRAM's contents undefined, so coefficients are
+the end. ``BIST_FAIL`` is cleared when a run starts. ``STATUS.bist_done`` and
+``bist_fail`` stay set until written with 1. BIST leaves every SRAM's contents undefined, so coefficients are
 loaded again after it.
 
 Modes
