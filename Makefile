@@ -5,7 +5,7 @@ STAGE = $(PYTHON) scripts/stage.py
 PLACED = build/flow/results/ihp-sg13g2/strait_brf/base/3_place.odb
 
 .PHONY: all test cases model-test unit bench coverage mutants function synth floorplan place check-place congestion early \
-	chip signoff signoff-run project-checks scan-sim bist-sim netlist-sim reset-sim utilization clock-trunks em signal-layers scan-capture notch antenna-strict clean
+	chip signoff signoff-run project-checks layout-checks scan-sim bist-sim netlist-sim reset-sim utilization clock-trunks em signal-layers scan-capture notch antenna-strict clean
 
 all: place
 
@@ -59,15 +59,18 @@ SIGNOFF_OUT = build/signoff/full
 chip:
 	$(MAKE) -f flow/Makefile gds
 
+# the netlist and layout checks run beside the sign-off, and em reads its ir output after it
 signoff: chip
-	$(MAKE) -k signoff-run project-checks
+	status=0; $(MAKE) -k -j 2 signoff-run layout-checks || status=1; $(MAKE) em || status=1; exit $$status
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 signoff-run:
 	$(SIGNOFF) -j $(JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # project checks on the final netlist and database
-project-checks: scan-sim scan-capture bist-sim reset-sim utilization clock-trunks em signal-layers notch
+project-checks: layout-checks em
+
+layout-checks: scan-sim scan-capture bist-sim reset-sim utilization clock-trunks signal-layers notch
 
 # netlist simulations of the final netlist: every scan chain shifted at 40 ns,
 # one capture against the RTL, and both March tests on the 13 SRAMs over SPI

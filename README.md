@@ -214,7 +214,7 @@ mutants, the flow through global placement with its checks, `signoff run
 | `make early` | `signoff run --early` on the placed database |
 | `make check-place` | the floorplan and scan check on the placed database |
 | `make chip` | the stitched chip through clock tree, routing, fill and seal ring to GDS |
-| `make signoff` | `make chip`, then the whole sign-off run and the project's checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make signoff` | `make chip`, then the whole sign-off run with the project's checks beside it, and `em` after it (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make project-checks` | on the routed chip, each with its self-test: `scan-sim`, `scan-capture`, `bist-sim`, `reset-sim`, `utilization`, `clock-trunks`, `em`, `signal-layers` |
 | `make notch` | no shape of the design in the notch of the final GDS, outside the notch's fill cell |
 | `make antenna-strict` | the strict antenna deck on the final GDS (about an hour, not part of `project-checks`) |
