@@ -214,6 +214,8 @@ module brf_core (
   logic         smile_ok;
   logic [79:0]  smile_shift;
   logic         corr_overrun;
+  logic         frame_dropped;
+  logic [15:0]  dropped_frame;
   logic         rf_req;
   logic         rf_we;
   logic [7:0]   rf_addr;
@@ -556,7 +558,9 @@ module brf_core (
     .smile_valid(smile_valid),
     .smile_ok(smile_ok),
     .smile_shift(smile_shift),
-    .corr_overrun(corr_overrun)
+    .corr_overrun(corr_overrun),
+    .frame_dropped(frame_dropped),
+    .dropped_frame(dropped_frame)
   );
 
   brf_refit u_refit (
@@ -571,6 +575,8 @@ module brf_core (
     .smile_valid(smile_valid),
     .smile_ok(smile_ok),
     .smile_shift(smile_shift),
+    .frame_dropped(frame_dropped),
+    .dropped_frame(dropped_frame),
     .refit_smooth(refit_smooth),
     .scale1(scale1),
     .scale2(scale2),

@@ -47,7 +47,9 @@ module brf_corr
   output logic smile_valid,
   output logic smile_ok,
   output logic [79:0] smile_shift,
-  output logic corr_overrun
+  output logic corr_overrun,
+  output logic frame_dropped,
+  output logic [15:0] dropped_frame
 );
 
   // a second butterfly would not raise the refit rate, because band selection and the
@@ -180,6 +182,8 @@ module brf_corr
     .smile_ok(smile_ok),
     .smile_shift(smile_shift),
     .corr_overrun(corr_overrun),
+    .frame_dropped(frame_dropped),
+    .dropped_frame(dropped_frame),
     .active(active)
   );
 

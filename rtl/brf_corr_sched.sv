@@ -58,6 +58,8 @@ module brf_corr_sched (
   output logic smile_ok,
   output logic [79:0] smile_shift,
   output logic corr_overrun,
+  output logic frame_dropped,
+  output logic [15:0] dropped_frame,
   output logic active
 );
 
@@ -93,6 +95,7 @@ module brf_corr_sched (
   frame_t current;
   logic current_valid;
   logic capture;
+  logic abandon;
   logic [10:0] current_length;
   logic [7:0] column_unit;
   logic [4:0] divide_count;
@@ -161,6 +164,24 @@ module brf_corr_sched (
   assign reference_hit = band_done && band_frame.enabled && band_done_band == 7'(band_frame.reference);
   assign last_band = band_done && 8'(band_done_band) == band_frame.bands - 8'd1;
 
+  // A frame whose last band has not completed when the next one starts was abandoned, by an
+  // early sens_sof or a receiver reset. It is still the current frame in the capture cycle.
+  logic frame_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_open <= 1'b0;
+    end else if (capture) begin
+      frame_open <= 1'b1;
+    end else if (last_band) begin
+      frame_open <= 1'b0;
+    end
+  end
+
+  assign abandon = capture && frame_open;
+  assign frame_dropped = abandon;
+  assign dropped_frame = current.number;
+
   // work waiting for the engine
   logic reference_request;
   logic [15:0] reference_frame;
@@ -204,6 +225,9 @@ module brf_corr_sched (
   logic [15:0] task_frame;
   logic [63:0] shifts;
   logic accepted;
+  logic task_dead;
+  logic task_stop;
+  logic phase_done;
 
   logic band_ready;
   logic owner_waits;
@@ -219,20 +243,29 @@ module brf_corr_sched (
   assign owner_free = (!owner_valid || take_band) && (!copy_busy || copy_done) && !copy_start;
   assign band_ready = owner_valid && copied[0] && !owner_drop && reference_ready && ready_frame == owner_frame;
   assign owner_waits = owner_valid && !owner_drop && reference_ready && ready_frame == owner_frame;
-  assign take_band = phase == IDLE && band_ready;
-  assign take_reference = phase == IDLE && !band_ready && reference_request && !owner_waits;
-  assign take_columns = phase == IDLE && columns_ready && !owner_valid && !reference_request;
+  // no task starts in the cycle that drops an abandoned frame's work
+  assign take_band = phase == IDLE && band_ready && !abandon;
+  assign take_reference = phase == IDLE && !band_ready && reference_request && !owner_waits && !abandon;
+  assign take_columns = phase == IDLE && columns_ready && !owner_valid && !reference_request && !abandon;
   // a reference band not taken three bands after it completed would be overwritten while it is read
   assign reference_late = band_done && reference_request && !take_reference && band_frame.number == reference_frame && band_done_band == 7'(reference_band) + 7'd3;
   assign no_reference = reference_lost && band_frame.number == lost_frame;
-  assign commit_smile = take_reference && smile_pending && !reference_frame[0] && reference_frame[15:1] != 15'd0 && smile_frame == reference_frame - 16'd2;
+  // the first reference taken after the measuring frame commits, so a commit whose even frame was
+  // abandoned before its reference started comes with the next frame's reference, still ahead of
+  // any band that uses it
+  assign commit_smile = take_reference && smile_pending && reference_frame[15:1] != smile_frame[15:1];
 
   // the peak unit signals done only in the peak phase, so the column results load without the
   // phase decode
   logic column_peak;
 
-  assign column_peak = peak_done && task_kind == TASK_COLUMNS;
-  assign job_end = (phase == CROSS && xpow_done && (task_kind == TASK_REFERENCE || (task_kind == TASK_COLUMNS && job == 2'd0))) || (phase == PEAK && peak_done);
+  assign column_peak = peak_done && task_kind == TASK_COLUMNS && !task_dead;
+  assign job_end = ((phase == CROSS && xpow_done && (task_kind == TASK_REFERENCE || (task_kind == TASK_COLUMNS && job == 2'd0))) || (phase == PEAK && peak_done)) && !task_dead;
+
+  // a task of an abandoned frame ends with its phase in progress, or at once while its load
+  // still waits for the copy, and reports nothing
+  assign phase_done = (phase == LOAD && load_done) || ((phase == FORWARD || phase == INVERSE) && bfly_done) || (phase == CROSS && xpow_done) || (phase == PEAK && peak_done);
+  assign task_stop = task_dead && (phase_done || (phase == LOAD && launch && !load_start));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -298,6 +331,8 @@ module brf_corr_sched (
       // region stays held until the engine has loaded that pair
       if (take_band) begin
         region_held <= 3'b111;
+      end else if (task_dead) begin
+        region_held <= '0;
       end else if (phase == LOAD && load_done && task_kind == TASK_BAND) begin
         region_held[job] <= 1'b0;
       end
@@ -408,6 +443,23 @@ module brf_corr_sched (
         smile_pending_ok <= columns_ok && peak_ok_a && peak_ok_b;
         smile_pending_shift <= {peak_shift_b[14:0], 1'b0, peak_shift_a[14:0], 1'b0, 16'd0, columns_shift};
       end
+
+      // an abandoned frame gives up its waiting band, its reference and the column set it
+      // measures; a band still copying keeps the copy area until its copy ends
+      if (abandon) begin
+        if (owner_valid && owner_frame == current.number) begin
+          owner_drop <= 1'b1;
+          if (owner_copied || copy_done) begin
+            owner_valid <= 1'b0;
+          end
+        end
+        if (reference_request && reference_frame == current.number) begin
+          reference_request <= 1'b0;
+        end
+        if (columns_ready && {columns_frame[15:1], 1'b1} == current.number) begin
+          columns_ready <= 1'b0;
+        end
+      end
     end
   end
 
@@ -422,6 +474,10 @@ module brf_corr_sched (
   // task and job sequence
   logic [6:0] task_band;
   logic task_last;
+  logic task_abandoned;
+
+  // a column task belongs to the odd frame after the one that sampled its set
+  assign task_abandoned = task_kind == TASK_COLUMNS ? {task_frame[15:1], 1'b1} == current.number : task_frame == current.number;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -434,6 +490,7 @@ module brf_corr_sched (
       task_last <= 1'b0;
       shifts <= '0;
       accepted <= 1'b0;
+      task_dead <= 1'b0;
       meas_valid <= 1'b0;
       smile_valid <= 1'b0;
     end else begin
@@ -526,6 +583,16 @@ module brf_corr_sched (
           phase <= LOAD;
           launch <= 1'b1;
         end
+      end
+
+      if (phase == IDLE) begin
+        task_dead <= 1'b0;
+      end else if (abandon && task_abandoned) begin
+        task_dead <= 1'b1;
+      end
+      if (task_stop) begin
+        phase <= IDLE;
+        launch <= 1'b0;
       end
     end
   end

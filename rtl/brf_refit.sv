@@ -10,6 +10,8 @@ module brf_refit (
   input  logic smile_valid,
   input  logic smile_ok,
   input  logic [79:0] smile_shift,
+  input  logic frame_dropped,
+  input  logic [15:0] dropped_frame,
   input  logic [2:0] refit_smooth,
   input  logic [15:0] scale1,
   input  logic [15:0] scale2,
@@ -170,6 +172,8 @@ module brf_refit (
   logic [7:0] running_count;
   logic [15:0] count_frame;
   logic count_open;
+  logic drop_held;
+  logic [15:0] drop_frame;
 
   logic take_meas;
   logic take_smile;
@@ -268,6 +272,8 @@ module brf_refit (
       running_count <= '0;
       count_frame <= '0;
       count_open <= 1'b0;
+      drop_held <= 1'b0;
+      drop_frame <= '0;
       refit_count <= '0;
     end else begin
       case (state)
@@ -289,6 +295,9 @@ module brf_refit (
               running_count <= '0;
               count_frame <= pending_frame;
               count_open <= 1'b1;
+            end
+            if (pending_frame != drop_frame) begin
+              drop_held <= 1'b0;
             end
           end else if (take_smile) begin
             doing_smile <= 1'b1;
@@ -423,7 +432,7 @@ module brf_refit (
           end
         end
         FINISH: begin
-          if (last) begin
+          if (last && count_open) begin
             refit_count <= running_count;
             count_open <= 1'b0;
           end
@@ -433,6 +442,16 @@ module brf_refit (
           state <= IDLE;
         end
       endcase
+
+      // an abandoned frame was not fully measured, so its count is never published, while a
+      // measurement of it that had ended is still written
+      if (frame_dropped) begin
+        drop_held <= 1'b1;
+        drop_frame <= dropped_frame;
+      end
+      if (drop_held && count_open && count_frame == drop_frame) begin
+        count_open <= 1'b0;
+      end
     end
   end
 

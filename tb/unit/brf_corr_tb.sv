@@ -74,6 +74,8 @@ module brf_corr_tb;
   logic smile_ok;
   logic [79:0] smile_shift;
   logic corr_overrun;
+  logic frame_dropped;
+  logic [15:0] dropped_frame;
 
   logic rf_req;
   logic rf_we;
@@ -131,7 +133,9 @@ module brf_corr_tb;
     .smile_valid(smile_valid),
     .smile_ok(smile_ok),
     .smile_shift(smile_shift),
-    .corr_overrun(corr_overrun)
+    .corr_overrun(corr_overrun),
+    .frame_dropped(frame_dropped),
+    .dropped_frame(dropped_frame)
   );
 
   brf_refit refit (
@@ -146,6 +150,8 @@ module brf_corr_tb;
     .smile_valid(smile_valid),
     .smile_ok(smile_ok),
     .smile_shift(smile_shift),
+    .frame_dropped(frame_dropped),
+    .dropped_frame(dropped_frame),
     .refit_smooth(3'(smooth)),
     .scale1(16'(scale1_value)),
     .scale2(16'(scale2_value)),

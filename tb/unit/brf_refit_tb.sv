@@ -24,6 +24,8 @@ module brf_refit_tb;
   logic smile_valid = 1'b0;
   logic smile_ok = 1'b0;
   logic [79:0] smile_shift = '0;
+  logic frame_dropped = 1'b0;
+  logic [15:0] dropped_frame = '0;
   logic [2:0] smooth = '0;
   logic [15:0] scale1 = '0;
   logic [15:0] scale2 = '0;
@@ -50,6 +52,8 @@ module brf_refit_tb;
     .smile_valid(smile_valid),
     .smile_ok(smile_ok),
     .smile_shift(smile_shift),
+    .frame_dropped(frame_dropped),
+    .dropped_frame(dropped_frame),
     .refit_smooth(smooth),
     .scale1(scale1),
     .scale2(scale2),
@@ -154,7 +158,8 @@ module brf_refit_tb;
         wait_idle(2000);
       end
 
-      // band fit and write-back
+      // band fit and write-back, each job a frame of its own, which may be abandoned as
+      // its fit starts
       if (job[185]) begin
         meas_shift = job[95:0];
         meas_band = job[182:176];
@@ -163,9 +168,13 @@ module brf_refit_tb;
         meas_valid = 1'b1;
         @(negedge clk);
         meas_valid = 1'b0;
+        frame_dropped = job[221];
+        dropped_frame = 16'(i);
         @(negedge clk);
+        frame_dropped = 1'b0;
         wait_idle(4000);
       end
+      $display("COUNT %0d %0d", i, refit_count);
     end
 
     repeat (10) @(negedge clk);

@@ -39,12 +39,14 @@ def pack(values):
 
 def make_case(count, seed, directory):
     rng = np.random.default_rng(seed)
+    # abandonments are drawn apart, so the fits stay those of the seed
+    drops = np.random.default_rng(seed + 1).random(count) < 0.1
     start = [int(high) << 32 | int(low) for high, low in rng.integers(0, 1 << 32, (256, 2))]
     jobs = []
     for _ in range(count):
         job = dict(smile=None, keystone=None, band=int(rng.integers(128)), ok=bool(rng.random() < 0.85),
                    smooth=0 if rng.integers(2) else int(rng.integers(8)),
-                   scale1=draw_scale(rng), scale2=draw_scale(rng))
+                   scale1=draw_scale(rng), scale2=draw_scale(rng), dropped=bool(drops[len(jobs)]))
         if rng.random() < 0.3:
             job["smile"] = draw_shifts(rng, 5)
         if job["smile"] is None or rng.random() < 0.8:
@@ -63,6 +65,7 @@ def make_case(count, seed, directory):
         word |= job["smooth"] << 186
         word |= job["scale1"] << 189
         word |= job["scale2"] << 205
+        word |= int(job["dropped"]) << 221
         lines.append(f"{word:064x}")
     (directory / "jobs.hex").write_text("\n".join(lines) + "\n")
     (directory / "coef.hex").write_text("".join(f"{w:016x}\n" for w in start))
@@ -74,6 +77,22 @@ def unlimited(g, scale1, scale2):
     curvature = g[2] * scale2
     return (g[0], ((g[1] * scale1 + (1 << 11)) >> 12) + ((curvature + (1 << 21)) >> 22),
             (curvature + (1 << 10)) >> 11)
+
+
+# Each job is a frame, and a keystone job's count is published when the next keystone job
+# starts, unless its frame was abandoned. Its write is made either way, because the
+# measurement had ended.
+def expected_counts(jobs):
+    counts = []
+    published = 0
+    open_count = None
+    for job in jobs:
+        if job["keystone"] is not None:
+            if open_count is not None:
+                published = open_count
+            open_count = None if job["dropped"] else int(job["ok"])
+        counts.append(published)
+    return counts
 
 
 def expected(jobs, start):
@@ -140,6 +159,7 @@ def main():
     run = subprocess.run([str(binary), f"+case={directory}"], cwd=ROOT, capture_output=True, text=True)
     (directory / "sim.log").write_text(run.stdout + run.stderr)
     got = []
+    counts = []
     latency = []
     errors = []
     finished = False
@@ -147,6 +167,8 @@ def main():
         field = line.split()
         if field and field[0] == "WRITE":
             got.append((int(field[1]), int(field[2], 16)))
+        elif field and field[0] == "COUNT":
+            counts.append(int(field[2]))
         elif field and field[0] == "LATENCY":
             latency.append(int(field[1]))
         elif field and field[0] == "END":
@@ -161,6 +183,13 @@ def main():
     for index, (a, b) in enumerate(zip(got, want)):
         if a != b:
             errors.append(f"write {index}: word {a[0]} = {a[1]:016x}, expected word {b[0]} = {b[1]:016x}")
+    want_counts = expected_counts(jobs)
+    if len(counts) != len(want_counts):
+        errors.append(f"{len(counts)} REFIT_COUNT readings, {len(want_counts)} expected")
+    for index, (a, b) in enumerate(zip(counts, want_counts)):
+        if a != b:
+            errors.append(f"REFIT_COUNT after job {index} is {a}, expected {b}")
+            break
 
     # the limits must be reached on both sides of every field, and left alone as well
     for kind in ("keystone", "smile"):
@@ -170,7 +199,8 @@ def main():
                     errors.append(f"no {kind} fit with field c{field} {side} its range")
 
     fits = sum(limited.get(("keystone", 0, side), 0) for side in ("low", "inside", "high"))
-    print(f"{len(jobs)} jobs, {fits} keystone fits, {len(got)} coefficient writes")
+    dropped = sum(1 for job in jobs if job["dropped"] and job["keystone"] is not None)
+    print(f"{len(jobs)} jobs, {fits} keystone fits, {len(got)} coefficient writes, {dropped} frames abandoned")
     for kind in ("keystone", "smile"):
         counts = ", ".join(f"c{f} {limited.get((kind, f, 'low'), 0)}/{limited.get((kind, f, 'inside'), 0)}/"
                            f"{limited.get((kind, f, 'high'), 0)}" for f in range(3))
