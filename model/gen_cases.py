@@ -37,14 +37,16 @@ def write_hex(path, values, digits):
     path.write_text("\n".join(lines) + "\n")
 
 
-def generate(name, scene, frames, registers, coef):
+# cuts maps a frame to its chip.Cut; the case then lists the pairs sent of each frame
+def generate(name, scene, frames, registers, coef, cuts=None):
+    cuts = cuts or {}
     model = chip.Chip(registers, coef)
     sensor = []
     output = []
     for index in range(frames):
         frame = scene.frame(index)
         sensor.extend(chip.frame_pairs(frame))
-        output.extend(model.run_frame(frame))
+        output.extend(model.run_frame(frame, cuts.get(index)))
 
     bands = registers.band_count
     params = [
@@ -72,6 +74,9 @@ def generate(name, scene, frames, registers, coef):
     write_hex(folder / "sens.hex", sensor, 7)
     write_hex(folder / "out.hex", output, 7)
     write_hex(folder / "coef_end.hex", model.coef[:2 * bands], 16)
+    if cuts:
+        whole = registers.line_length * bands // 2
+        write_hex(folder / "pairs.hex", [cuts[f].pairs if f in cuts else whole for f in range(frames)], 8)
     print(f"{name}: {len(sensor)} sensor pairs, {len(output)} output words, "
           f"REFIT_COUNT {model.refit_count}")
     return model
@@ -79,8 +84,9 @@ def generate(name, scene, frames, registers, coef):
 
 def refit_registers(length, bands, **fields):
     scale1, scale2 = scale_registers(length)
+    fields.setdefault("peak_threshold", DEFAULT_THRESHOLD)
     return chip.Registers(line_length=length, band_count=bands, refit_enable=1,
-                          peak_threshold=DEFAULT_THRESHOLD, scale1=scale1, scale2=scale2, **fields)
+                          scale1=scale1, scale2=scale2, **fields)
 
 
 def main():
@@ -121,6 +127,15 @@ def main():
     scene = Scene(776, 36, seed=107)
     coef = offset_coef(scene.true_coef(), 7, 1.0, 0.1)
     generate("handover", scene, 3, refit_registers(776, 36, refit_stride=7, refit_smooth=1), coef)
+
+    # Frame 0 is cut 10 pairs into band 11, while band 10 is measured after bands 0 and 5 were
+    # written. Frame 5 is cut 700 pairs in, while frame 4's band 14 is still measured and before
+    # frame 5's reference band or its column task has started.
+    scene = Scene(1024, 16, seed=112)
+    coef = offset_coef(scene.true_coef(), 8, 1.0, 0.1)
+    cuts = {0: chip.Cut(11 * 512 + 10, [0, 5]), 5: chip.Cut(700)}
+    generate("abandon", scene, 7, refit_registers(1024, 16, refit_stride=5, refit_smooth=0,
+                                                  peak_threshold=0), coef, cuts)
 
 
 if __name__ == "__main__":

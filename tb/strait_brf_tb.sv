@@ -420,10 +420,13 @@ module strait_brf_tb;
 
   // Band 35 is measured last in frame 0 and band 1 first in frame 1, two bands
   // later, so band 1's copy must wait for each window pair that band 35 has not
-  // loaded yet. The column unit of 77 puts every column on an odd pixel.
+  // loaded yet. The column unit of 77 puts every column on an odd pixel. Frames
+  // cut short follow.
   task automatic run_handover();
     int bands [$] = '{0, 1, 2, 3, 34, 35};
-    run_refit_case("handover", bands, 1.5e6);
+    run_refit_case("handover", bands, 3.0e6);
+    coef_read.delete();
+    run_abandon();
   endtask
 
   // every band remainder by the stride, band 4 never measured

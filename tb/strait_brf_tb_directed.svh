@@ -571,3 +571,64 @@ task automatic run_bist_stuck();
   run_march(RX_RESET | PIPE_RESET | BIST_MARCH_X, fail_bits, "March X");
   check_coefficient_stuck_cell(stuck_bits);
 endtask
+
+// An early sens_sof cuts frame 0 while band 10 is measured, after bands 0 and 5
+// were written, and frame 5 while frame 4's last band is measured. The case
+// gives the pairs sent of each frame. A cut frame writes no band whose
+// measurement was still running, holds the correlator no longer than the
+// phase in progress, and is never counted in REFIT_COUNT. A frame cut before
+// its band 2 is complete starts no binned band, so no output is expected of it.
+task automatic run_abandon();
+  logic [31:0] sent [0:15];
+  int serials [$];
+  bit output_expected [$];
+  int whole;
+  int cut;
+  int base;
+  int bands [$];
+  base = frames_done;
+  start_case("abandon");
+  $readmemh("tests/cases/abandon/pairs.hex", sent);
+  if (sent[0] >= frame_pairs || frames < 2 || sent[1] != frame_pairs)
+    fail("the abandon case does not cut frame 0 and send frame 1 whole");
+  if (coef_end[20] !== coef_start[20] || coef_end[0] === coef_start[0] || coef_end[10] === coef_start[10])
+    fail("the abandon case's model does not keep band 10 and refit bands 0 and 5");
+
+  start_imaging(1);
+  whole = 0;
+  for (int f = 0; f < frames; f++) begin
+    output_expected.push_back(sent[f] > 3 * line_length / 2);
+    serials.push_back(plan_segment(f, int'(sent[f]), output_expected[f], 0));
+    if (sent[f] == frame_pairs) whole++;
+  end
+
+  for (int f = 0; f < frames - 1; f++) begin
+    if (sent[f] == frame_pairs || !output_expected[f]) continue;
+    wait_position(serials[f], 1);
+    cut = allow_cut();
+    wait_position(serials[f + 1], 1);
+    limit_cut(cut);
+
+    // the cut frame's count is not published when the next frame's first band is written
+    if (f == 0) begin
+      wait_position(serials[1], 8 * line_length / 2);
+      spi_expect(REG_REFIT_COUNT, 16'h0000, "REFIT_COUNT in the frame after a cut first frame");
+    end
+  end
+
+  wait_sent();
+  wait_frames(base + whole);
+  settle();
+  spi_expect(REG_FRAME_COUNT, 16'(frames), "FRAME_COUNT");
+  spi_expect(REG_FRAME_ERRORS, 16'(frames - whole), "FRAME_ERRORS");
+  spi_expect(REG_DROP_COUNT, 16'h0000, "DROP_COUNT");
+  spi_expect(REG_STATUS, 16'h0000, "STATUS");
+  spi_expect(REG_REFIT_COUNT, params[10][15:0], "REFIT_COUNT");
+
+  for (int b = 0; b < band_count; b++) bands.push_back(b);
+  read_bands(bands);
+  foreach (bands[i]) begin
+    compare_word(2 * bands[i], coef_end[2 * bands[i]], "model");
+    compare_word(2 * bands[i] + 1, coef_end[2 * bands[i] + 1], "model");
+  end
+endtask

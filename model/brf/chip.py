@@ -34,6 +34,15 @@ class SmileMeasurement:
 
 
 @dataclass
+class Cut:
+    # a frame abandoned by an early sens_sof after this many pairs; which of its measurements had
+    # ended by then depends on timing, so the caller names them
+    pairs: int
+    finished: list = field(default_factory=list)
+    columns_finished: bool = False
+
+
+@dataclass
 class FrameRecord:
     frame: int
     complete: bool
@@ -109,16 +118,21 @@ class Chip:
         self.committed_smile = None
         self._pending = None
 
-    def run_frame(self, frame):
+    # A cut frame returns the words of the whole frame, which its output follows until it stops.
+    def run_frame(self, frame, cut=None):
         regs = self.registers
         length = regs.line_length
         bands = regs.band_count
         frame = np.asarray(frame, dtype=np.int64)
         if frame.shape != (bands, length):
             raise ValueError(f"frame shape {frame.shape} does not match {bands} x {length}")
+        if cut is not None and not 0 < cut.pairs < length * bands // 2:
+            raise ValueError(f"a cut after {cut.pairs} pairs leaves the frame whole or empty")
+        if cut is not None and cut.columns_finished and self.frame_count % 2 == 0:
+            raise ValueError("an even frame measures no columns")
 
         f = self.frame_count
-        record = FrameRecord(frame=f, complete=True, refit_active=self.refit_active())
+        record = FrameRecord(frame=f, complete=cut is None, refit_active=self.refit_active())
 
         # smile commit
         if f % 2 == 0 and f >= 2:
@@ -132,14 +146,19 @@ class Chip:
         binned = [binned_band(frame, k, coef, length, bands) for k in range(bands // 2)]
 
         if record.refit_active:
-            self._correlate(frame, record)
+            self._correlate(frame, record, cut)
+        elif cut is not None and (cut.finished or cut.columns_finished):
+            raise ValueError("a frame without refit has no measurement")
 
         self.log.append(record)
+        if cut is None:
+            self.line_counter += bands
+        else:
+            self.frame_errors = min(self.frame_errors + 1, 0xFFFF)
         self.frame_count = (f + 1) & 0xFFFF
-        self.line_counter += bands
         return out_words(binned)
 
-    def _correlate(self, frame, record):
+    def _correlate(self, frame, record, cut=None):
         regs = self.registers
         length = regs.line_length
         bands = regs.band_count
@@ -149,7 +168,15 @@ class Chip:
 
         refs = correlate.reference_spectra(frame[regs.ref_band], length)
         record.selected = [b for b in range(bands) if b % stride == f % stride]
-        for b in record.selected:
+        measured = record.selected
+        if cut is not None:
+            # an abandoned frame writes only the bands whose measurement had ended
+            complete = cut.pairs // (length // 2)
+            for b in cut.finished:
+                if b not in record.selected or b >= complete or regs.ref_band >= complete:
+                    raise ValueError(f"band {b} cannot have been measured before the cut")
+            measured = [b for b in record.selected if b in cut.finished]
+        for b in measured:
             shifts, peaks = correlate.measure_keystone(frame[b], refs, length)
             accepted = correlate.keystone_accepted(shifts, peaks, threshold)
             record.keystone[b] = (shifts, peaks, accepted)
@@ -162,13 +189,16 @@ class Chip:
                 self.coef[2 * b + 1] = refit.smooth(self.coef[2 * b + 1], self.committed_smile,
                                                     regs.refit_smooth)
             record.refit_bands.append(b)
-        self.refit_count = len(record.refit_bands)
+        if cut is None:
+            self.refit_count = len(record.refit_bands)
 
-        # columns sampled in even frames, measured in the odd frame after
+        # columns sampled in even frames, measured in the odd frame after; an abandoned frame's
+        # set is discarded, and its measurement of the set before counts only if it had ended
         if f % 2 == 0:
-            self.columns = column_samples(frame, length, bands)
-            self.column_frame = f
-        elif self.column_frame == f - 1:
+            if cut is None:
+                self.columns = column_samples(frame, length, bands)
+                self.column_frame = f
+        elif self.column_frame == f - 1 and (cut is None or cut.columns_finished):
             sm, peaks = correlate.measure_smile(self.columns)
             accepted = correlate.smile_accepted(sm, peaks, threshold)
             fit = refit.scale(refit.fit_smile(sm), regs.scale1, regs.scale2)

@@ -248,3 +248,35 @@ def test_stream_framing_and_drops(scene):
     assert model.frame_count == 3
     assert [record.complete for record in model.log] == [False, True, True]
     assert words[0] >> 24 == 1 and words[len(words) // 2] >> 24 == 1
+
+
+def test_abandoned_frame_writes_finished_bands_only():
+    scene = Scene(1024, 16, seed=209)
+    frames = [scene.frame(index) for index in range(4)]
+    registers = chip.Registers(band_count=16, refit_enable=1, refit_smooth=0, peak_threshold=0)
+    whole = run(frames[:3], registers, [0] * 32)[0]
+
+    model = chip.Chip(registers, [0] * 32)
+    model.run_frame(frames[0], chip.Cut(11 * 512 + 10, [0, 5]))
+    assert model.log[0].refit_bands == [0, 5] and not model.log[0].complete
+    assert model.coef[10] == whole.coef[10] != 0
+    assert model.coef[20] == 0 and whole.coef[20] != 0
+    assert model.refit_count == 0 and model.frame_errors == 1 and model.frame_count == 1
+
+    # the cut frame's column set is discarded, so the odd frame after measures none
+    model.run_frame(frames[1])
+    model.run_frame(frames[2])
+    assert model.log[1].smile is None and whole.log[1].smile is not None
+    assert model.refit_count == len(model.log[2].refit_bands)
+    assert model.coef[2:4] == whole.coef[2:4]
+
+
+def test_cut_names_only_measurable_bands():
+    scene = Scene(1024, 16, seed=209)
+    registers = chip.Registers(band_count=16, refit_enable=1)
+    with pytest.raises(ValueError):
+        chip.Chip(registers, [0] * 32).run_frame(scene.frame(0), chip.Cut(11 * 512 + 10, [1]))
+    with pytest.raises(ValueError):
+        chip.Chip(registers, [0] * 32).run_frame(scene.frame(0), chip.Cut(3 * 512, [5]))
+    with pytest.raises(ValueError):
+        chip.Chip(registers, [0] * 32).run_frame(scene.frame(0), chip.Cut(3 * 512, columns_finished=True))
