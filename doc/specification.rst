@@ -293,7 +293,9 @@ pair is loaded only shortly before its line is overwritten when the previous
 frame's last band was measured first. This margin rests on timing alone, and so
 does the rule that new coefficients are first used in the next frame (the
 warp reads a band's words at least 443 cycles before refit can write them,
-with one butterfly).
+with one butterfly). An abandoned frame holds the engine no longer than the
+phase in progress when the next frame starts (see Write-back), so the frame
+after it is measured as any other.
 
 Windows and columns
 ~~~~~~~~~~~~~~~~~~~
@@ -634,14 +636,18 @@ in force. Until a fit has been committed, smile words are left unchanged. A
 pipeline reset clears the column set, a pending column measurement and the
 committed fit.
 
-An abandoned frame writes no coefficients: measurements of its bands that are
-still in progress are dropped, and its column set is discarded. Pending
-writes of a finished measurement are completed. A band's new coefficients are first used by the
-warp in the next frame, because pair ``floor(b/2)`` has already read them
-when the measurement ends.
+An abandoned frame writes no coefficients. When the next frame starts, the
+abandoned frame's band waiting in the copy area, its reference task and the
+column task it runs are dropped if they have not begun, and its task in
+progress ends without a result at the end of the current phase. The column
+set it sampled is discarded. Pending writes of a finished measurement are
+completed. A frame cut by ``rx_reset`` is abandoned in the same way when the
+next frame starts. A band's new coefficients are first used by the warp in
+the next frame, because pair ``floor(b/2)`` has already read them when the
+measurement ends.
 
 ``REFIT_COUNT`` holds the number of bands of the last fully measured frame
-whose keystone word was written.
+whose keystone word was written. An abandoned frame is never counted.
 
 Measurement accuracy
 --------------------
@@ -1581,3 +1587,36 @@ The RTL is frozen, and each change below has a reason from a sign-off run.
        mutants. At placement the fit registers go from +0.31 to +1.17 ns at
        slow, and the refit's worst endpoint is now ``step_word`` at
        +0.35 ns. Routed slack is not yet measured.
+   * - The correlator scheduler drops an abandoned frame's work in the
+       cycle after the next frame starts: its waiting band, its reference
+       and column tasks not yet begun, and its task in progress at the end
+       of the current phase, with no result. No task is taken in that
+       cycle. A frame counts as abandoned when its last band has not
+       completed by then.
+     - An abandoned frame's band measurement ran on and was written back.
+       With ``L = 1024``, ``NB = 16`` and ``S = 5``, frame 0 cut 10 pairs
+       into band 11 had band 10's keystone word smoothed about 2,200 cycles
+       later, and frame 1's binned band 5 used it. A frame cut while the
+       previous frame's last band was measured kept its reference and band
+       queued, so ``corr_overrun`` was set and the next frame lost its
+       measurements.
+     - Bench run ``handover``, case ``abandon`` (both cuts, every output
+       word, coefficient word, ``STATUS`` and ``REFIT_COUNT`` against the
+       model), correlator unit simulation, coverage and mutants.
+   * - A committed smile fit is taken over with the first reference task
+       after its measuring frame, instead of the reference task of frame
+       ``f``.
+     - The reference task of an abandoned even frame is now dropped, and
+       its fit would never be taken over. The fit still comes before every
+       band refit with it, because a frame's bands are measured after its
+       reference band.
+     - Bench runs ``workload``, ``converge`` and ``handover`` (a commit in
+       case ``abandon``), correlator unit simulation.
+   * - Refit closes the count of an abandoned frame without publishing it
+       in ``REFIT_COUNT``, while the writes of its finished measurements
+       are made.
+     - ``REFIT_COUNT`` read 3 in the frame after frame 0 of case
+       ``abandon`` (bands 0, 5 and 10 written), which had not been fully
+       measured.
+     - Refit unit bench (``REFIT_COUNT`` after each of 2,000 jobs, 184 of
+       them abandoned), case ``abandon``.
