@@ -128,13 +128,14 @@ def main():
     coef = offset_coef(scene.true_coef(), 7, 1.0, 0.1)
     generate("handover", scene, 3, refit_registers(776, 36, refit_stride=7, refit_smooth=1), coef)
 
-    # Frame 0 is cut 10 pairs into band 11, while band 10 is measured after bands 0 and 5 were
+    # Frame 0 is cut 10 pairs into band 11, while band 10 is copied after bands 0 and 5 were
     # written. Frame 5 is cut 700 pairs in, while frame 4's band 14 is still measured and before
-    # frame 5's reference band or its column task has started.
+    # frame 5's reference band or its column task has started. Frame 6 is cut 454 pairs into
+    # band 8, late in band 6's measurement and between two binned pairs, after band 1 was written.
     scene = Scene(1024, 16, seed=112)
     coef = offset_coef(scene.true_coef(), 8, 1.0, 0.1)
-    cuts = {0: chip.Cut(11 * 512 + 10, [0, 5]), 5: chip.Cut(700)}
-    generate("abandon", scene, 7, refit_registers(1024, 16, refit_stride=5, refit_smooth=0,
+    cuts = {0: chip.Cut(11 * 512 + 10, [0, 5]), 5: chip.Cut(700), 6: chip.Cut(8 * 512 + 454, [1])}
+    generate("abandon", scene, 8, refit_registers(1024, 16, refit_stride=5, refit_smooth=0,
                                                   peak_threshold=0), coef, cuts)
 
 

@@ -572,9 +572,9 @@ task automatic run_bist_stuck();
   check_coefficient_stuck_cell(stuck_bits);
 endtask
 
-// An early sens_sof cuts frame 0 while band 10 is measured, after bands 0 and 5
-// were written, and frame 5 while frame 4's last band is measured. The case
-// gives the pairs sent of each frame. A cut frame writes no band whose
+// An early sens_sof cuts frame 0 while band 10 is copied, after bands 0 and 5
+// were written, frame 5 while frame 4's last band is measured, and frame 6
+// while its band 6 is measured. The case gives the pairs sent of each frame. A cut frame writes no band whose
 // measurement was still running, holds the correlator no longer than the
 // phase in progress, and is never counted in REFIT_COUNT. A frame cut before
 // its band 2 is complete starts no binned band, so no output is expected of it.

@@ -46,12 +46,12 @@ def test_flat_case_keeps_its_coefficients():
     assert read_hex(folder / "params.hex")[10] == 0
 
 
-def test_abandon_case_cuts_two_frames():
+def test_abandon_case_cuts_three_frames():
     folder = CASES / "abandon"
     params = read_hex(folder / "params.hex")
     length, bands, frames = params[0:3]
     sent = read_hex(folder / "pairs.hex")
     assert len(sent) == frames
-    assert [f for f, pairs in enumerate(sent) if pairs != length * bands // 2] == [0, 5]
+    assert [f for f, pairs in enumerate(sent) if pairs != length * bands // 2] == [0, 5, 6]
     # band 10 is measured in frame 0 alone, where its measurement is cut
     assert read_hex(folder / "coef_end.hex")[20] == read_hex(folder / "coef.hex")[20]
