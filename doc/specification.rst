@@ -1600,7 +1600,7 @@ The RTL is frozen, and each change below has a reason from a sign-off run.
        previous frame's last band was measured kept its reference and band
        queued, so ``corr_overrun`` was set and the next frame lost its
        measurements.
-     - Bench run ``handover``, case ``abandon`` (both cuts, every output
+     - Bench run ``handover``, case ``abandon`` (three cut frames, every output
        word, coefficient word, ``STATUS`` and ``REFIT_COUNT`` against the
        model), correlator unit simulation, coverage and mutants.
    * - A committed smile fit is taken over with the first reference task
