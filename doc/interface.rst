@@ -841,7 +841,9 @@ Requests that meet on one resource
        output stops within the binned band in progress. After release the
        sensor side leaves reset through its two-stage synchronizer on
        ``sens_clk``, and the first pair with ``sens_sof`` captured from then
-       on starts a new frame. No frame error is counted.
+       on starts a new frame. No frame error is counted. The cut frame's
+       correlator work is dropped when that frame starts, as for a frame
+       abandoned by ``sens_sof`` (specification, Write-back).
    * - SPI shift register
      - ``rst_n`` asserted or ``spi_cs_n`` raised during a transfer
      - The transfer has no effect. The next transfer starts afresh,
