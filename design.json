@@ -77,6 +77,7 @@
       "refit_short": "+test=refit_short",
       "ref1": "+test=ref1",
       "handover": "+test=handover",
+      "frame_starts": "+test=frame_starts",
       "flat": "+test=flat",
       "short": "+test=short",
       "resets": "+test=resets",

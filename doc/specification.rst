@@ -168,6 +168,8 @@ cycle each, so every strip is read at most once in four cycles. The only
 request that can meet a stream on one strip is the write of the line that
 band ``2k+4`` overwrites; the write wins and the window's lead absorbs the
 lost read. Correlator reads take free strip cycles at the lowest priority.
+An early ``sens_sof`` stops the abandoned frame's pair and its four streams
+in the cycle that the new frame is adopted.
 
 Warp evaluator
 --------------
@@ -1522,7 +1524,8 @@ not yet measured.
 Changes since freeze
 --------------------
 
-The RTL is frozen, and each change below has a reason from a sign-off run.
+The RTL is frozen, and each change below has a reason from a sign-off run or
+a failing test.
 
 .. list-table::
    :header-rows: 1
@@ -1581,3 +1584,14 @@ The RTL is frozen, and each change below has a reason from a sign-off run.
        mutants. At placement the fit registers go from +0.31 to +1.17 ns at
        slow, and the refit's worst endpoint is now ``step_word`` at
        +0.35 ns. Routed slack is not yet measured.
+   * - ``brf_store`` starts its four streams again with none enabled when a
+       frame is abandoned, so the cut pair's streams stop requesting before
+       the slot map is rewritten for the new frame.
+     - With ``L`` = 64 and ``NB`` = 8, an early ``sens_sof`` while a pair of
+       the cut frame fetched left a stream requesting after the rewrite, and
+       it was granted against the new map, in which its slot had no owner.
+       The assertion ``a_stream_owner`` failed at three of the seven cuts of
+       bench run ``frame_starts``. The output was right.
+     - bench run ``frame_starts`` (seven cuts in bands 5 to 7, each followed
+       by a whole frame, and the frame counters), every bench run, coverage
+       and mutants

@@ -122,6 +122,13 @@ def main():
     coef = offset_coef(scene.true_coef(), 7, 1.0, 0.1)
     generate("handover", scene, 3, refit_registers(776, 36, refit_stride=7, refit_smooth=1), coef)
 
+    # shortest line, refit off, frames cut by the next frame's start
+    # the c2 field holds a curvature of at most 0.06 pixel over a 64-pixel line
+    scene = Scene(64, 8, seed=108, keystone=(-1.5, 1.0, 0.05), smile=(0.6, -0.05))
+    registers = chip.Registers(line_length=64, band_count=8, refit_enable=0,
+                               peak_threshold=DEFAULT_THRESHOLD)
+    generate("cuts", scene, 14, registers, scene.true_coef())
+
 
 if __name__ == "__main__":
     main()

@@ -323,12 +323,13 @@ module brf_store (
       end
     end
 
+    // an abandoned frame stops its pair's streams at once, because the slot map is rewritten for the new frame
     brf_stream u_stream (
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
-      .init(pair_start),
-      .enable(stream_enable[j]),
+      .init(pair_start | abort),
+      .enable(stream_enable[j] & ~abort),
       .last_word(read_last_word),
       .gnt(stream_gnt[j]),
       .arrive_data(stream_data[j]),

@@ -433,6 +433,7 @@ module strait_brf_tb;
   endtask
 
   `include "strait_brf_tb_directed.svh"
+  `include "strait_brf_tb_frames.svh"
 
   initial begin : main
     string test;
@@ -450,6 +451,7 @@ module strait_brf_tb;
       "bist": run_bist();
       "bist_stuck": run_bist_stuck();
       "handover": run_handover();
+      "frame_starts": run_frame_starts();
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_sent();

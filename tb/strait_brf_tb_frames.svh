@@ -1,0 +1,36 @@
+// frames that start at once
+
+// Sends the first count pairs of case frame cut, then case frame cut + 1
+// whole, whose sens_sof abandons the first. Pair k cannot start before band
+// min(2k+2, NB-1) is complete, so the output must end within the last binned
+// band whose pair could have started.
+task automatic cut_by_next_frame(int cut, int count);
+  int serial;
+  int expectation;
+  int bands_complete;
+  int last_pair;
+  serial = plan_segment(cut, count, 1, 0);
+  void'(plan_frame(cut + 1));
+  while (position_in(serial) < 0) @(posedge sens_clk);
+  expectation = allow_cut();
+  bands_complete = count / (line_length / 2);
+  last_pair = (bands_complete >= band_count) ? band_count / 2 - 1 : (bands_complete - 3) / 2;
+  expect_limit[expectation] = (last_pair + 1) * line_length / 2;
+endtask
+
+// The cuts fall in bands 5 to 7 of the 64 x 8 frame, where band b, word w
+// is pair 32*b + w, so a pair of the cut frame is starting or running.
+task automatic run_frame_starts();
+  int cuts [$] = '{192, 207, 239, 255, 160, 175, 224};
+  watchdog_ns = 0.5e6;
+  start_case("cuts");
+  if (frames != 2 * cuts.size()) fail($sformatf("the cuts case has %0d frames, not %0d", frames, 2 * cuts.size()));
+  start_imaging(0);
+  foreach (cuts[i]) cut_by_next_frame(2 * i, cuts[i]);
+  wait_sent();
+  wait_frames(cuts.size());
+  spi_expect(REG_FRAME_COUNT, 16'(frames), "FRAME_COUNT after the cut frames");
+  spi_expect(REG_FRAME_ERRORS, 16'(cuts.size()), "FRAME_ERRORS after the cut frames");
+  spi_expect(REG_DROP_COUNT, 16'h0000, "DROP_COUNT after the cut frames");
+  spi_expect(REG_STATUS, 16'h0000, "STATUS after the cut frames");
+endtask
