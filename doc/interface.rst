@@ -815,7 +815,9 @@ Requests that meet on one resource
      - A status event in the cycle of a W1C or clearing write is kept.
    * - Pipeline
      - ``pipe_reset`` set in mid-frame
-     - The pipeline stops at once and ``out_valid`` stays low. Measurements
+     - The pipeline stops at once. The output port finishes the word on its
+       pins and at most one more, and ``out_valid`` falls at a rising
+       ``clk_div2`` edge and stays low. Measurements
        in progress are dropped, and a refit write already granted completes.
        With ``rx_reset`` clear, the receiver drops and counts in
        ``DROP_COUNT`` every pair that arrives while the bit is set and after its release until a pair with

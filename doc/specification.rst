@@ -265,7 +265,10 @@ order ``k = 0 .. NB/2-1``, ``w = 0 .. L/2-1``. ``out_valid`` is high with each
 word and ``out_sof`` with the first word of binned band 0. ``out_clk`` is a
 half-rate clock from a register on the falling edge of ``clk``; it rises
 11.25 ns after the rising ``clk`` edge that launches the data, so the
-receiver samples each word on the rising edge of ``out_clk``.
+receiver samples each word on the rising edge of ``out_clk``. Every change of
+``out_pix``, ``out_valid`` and ``out_sof`` is launched by a rising
+``clk_div2`` edge, a stop by ``pipe_reset`` too. Only ``rst_n`` clears the
+output registers asynchronously.
 
 Correlator
 ----------
@@ -676,8 +679,9 @@ Resets
        low or ``spi_cs_n`` is high. Registers return to their reset values.
    * - ``pipe_reset`` bit
      - line counter, warp, lanes, binner, output port, correlator, refit
-     - Registers and coefficients are kept. The output port sends nothing.
-       After release the pipeline starts with the next ``sens_sof``.
+     - Registers and coefficients are kept. The output port finishes the
+       word on its pins and at most one more, then sends nothing. After
+       release the pipeline starts with the next ``sens_sof``.
    * - ``rx_reset`` bit
      - receiver, both domains
      - The FIFO empties, nothing is written to the store. After release the
@@ -1522,7 +1526,7 @@ not yet measured.
 Changes since freeze
 --------------------
 
-The RTL is frozen, and each change below has a reason from a sign-off run.
+The RTL is frozen, and each change below is listed with its reason.
 
 .. list-table::
    :header-rows: 1
@@ -1581,3 +1585,19 @@ The RTL is frozen, and each change below has a reason from a sign-off run.
        mutants. At placement the fit registers go from +0.31 to +1.17 ns at
        slow, and the refit's worst endpoint is now ``step_word`` at
        +0.35 ns. Routed slack is not yet measured.
+   * - The output registers of ``brf_tx`` and the word register in front of
+       them are cleared by ``core_rst_n`` alone. ``pipe_reset`` empties the
+       two-word buffer, so the word register turns invalid at the ``clk``
+       edge midway between two rising ``clk_div2`` edges and the pins follow
+       at a rising ``clk_div2`` edge, after at most one more word.
+       ``out_pix`` keeps its last word while ``out_valid`` is low.
+     - ``pipe_run`` falls on any ``clk`` edge. As the clear of the output
+       registers it changed ``out_pix``, ``out_valid`` and ``out_sof``
+       3.75 ns before the rising ``out_clk`` whenever it fell midway, inside
+       the receiver's 6.0 ns setup, with ``out_valid`` still high. The
+       recovery and removal checks end at the clear pins, so no timing check
+       saw the path to the pads.
+     - Port timing check at the pins in every bench run (6.0 ns setup and
+       1.0 ns hold at the rising ``out_clk``), and ``pipe_reset`` written
+       in the ``resets`` run while a frame's last binned words stream,
+       landing once on each phase of ``clk_div2``.

@@ -497,7 +497,8 @@ module brf_core (
   brf_tx u_tx (
     .clk(clk),
     .clk_div2(clk_div2),
-    .rst_n(pipe_rst_n),
+    .rst_n(core_rst_n),
+    .pipe_rst_n(pipe_rst_n),
     .div2_phase(div2_phase),
     .bin_valid(bin_valid),
     .bin_sof(bin_sof),

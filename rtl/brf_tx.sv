@@ -2,6 +2,7 @@ module brf_tx (
   input  logic        clk,
   input  logic        clk_div2,
   input  logic        rst_n,
+  input  logic        pipe_rst_n,
   input  logic        div2_phase,
   input  logic        bin_valid,
   input  logic        bin_sof,
@@ -26,8 +27,8 @@ module brf_tx (
   logic [23:0] present_pix;
 
   // pair the pixels of a word
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge pipe_rst_n) begin
+    if (!pipe_rst_n) begin
       low_valid <= 1'b0;
       low_sof <= 1'b0;
       low_pix <= '0;
@@ -45,8 +46,8 @@ module brf_tx (
   assign pop = ~div2_phase & (count != 2'd0);
 
   // two words absorb the phase between the binner and clk_div2
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge pipe_rst_n) begin
+    if (!pipe_rst_n) begin
       count <= '0;
       entry0 <= '0;
       entry1 <= '0;
@@ -80,6 +81,8 @@ module brf_tx (
 
   // change the word only midway between clk_div2 edges, so the pad registers see it
   // half a clk_div2 cycle after every change, in zero-delay simulation as in silicon
+  // this register and the pad registers take the core reset alone, because pipe_run falls on
+  // any clk edge and its clear would reach the pads inside the receiver's setup window
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       present_valid <= 1'b0;
@@ -107,6 +110,6 @@ module brf_tx (
     end
   end
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == 2'd2));
+  a_no_overflow: assert property (@(posedge clk) disable iff (!pipe_rst_n) !(push && !pop && count == 2'd2));
 
 endmodule

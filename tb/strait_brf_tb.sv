@@ -109,6 +109,7 @@ module strait_brf_tb;
   `include "strait_brf_tb_spi.svh"
   `include "strait_brf_tb_stream.svh"
   `include "strait_brf_tb_scoreboard.svh"
+  `include "strait_brf_tb_ports.svh"
 
   // clocks
   // Clearing clock_running holds clk low from its next falling edge on, as a

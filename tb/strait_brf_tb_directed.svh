@@ -169,6 +169,46 @@ task automatic pairs_between_frames();
   check_drops(drops, 5, 5, "after five pairs between frames");
 endtask
 
+// pipe_reset is written while a frame's last binned words stream. The request
+// synchronizer takes a fixed number of clk cycles, so the write's last edge,
+// given once just after a rising clk_div2 edge and once just after the clk
+// edge midway, lands the write on each phase of clk_div2 in turn. At a rising
+// clk edge out_clk is high exactly when clk_div2 rises there.
+task automatic reset_pipeline_in_stream(logic [15:0] imaging);
+  int cut;
+  int done;
+  filler_mode = FILL_OFF;
+  plan.delete();
+  wait_sent();
+  wait_output_done();
+  for (int phase = 1; phase >= 0; phase--) begin
+    cut = expect_frames.size();
+    plan_next_frame();
+    spi_pause_last = 1;
+    fork
+      spi_write(REG_CTRL, imaging | PIPE_RESET);
+      begin
+        wait (spi_paused);
+        wait (frame_open && open_expectation == cut && open_words >= frame_words - 40);
+        expect_cut[cut] = 1'b1;
+        done = frames_done;
+        do @(posedge clk); while (out_clk !== 1'(phase));
+        #(1.0);
+        if (!out_valid) fail("out_valid is low at the last edge of a pipe_reset write meant for a streaming frame");
+        spi_pause_last = 0;
+      end
+    join
+    pipe_quiet = 1;
+    #(2000.0);
+    if (frames_done != done) fail("a frame was output whole although pipe_reset was written before its last words");
+    pipe_quiet = 0;
+    spi_write(REG_CTRL, imaging);
+  end
+  plan_next_frame();
+  wait_sent();
+  wait_output_done();
+endtask
+
 task automatic run_resets();
   logic [15:0] imaging;
   watchdog_ns = 2.5e6;
@@ -184,6 +224,7 @@ task automatic run_resets();
   cut_transfers(imaging);
   early_frame_start();
   pairs_between_frames();
+  reset_pipeline_in_stream(imaging);
 
   spi_write(REG_FRAME_ERRORS, 16'hFFFF);
   spi_expect(REG_FRAME_ERRORS, 16'h0000, "FRAME_ERRORS after a write");

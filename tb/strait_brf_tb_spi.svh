@@ -6,13 +6,16 @@ longint spi_edge_pairs = 0;
 realtime spi_edge_ns = 0;
 bit hold_at_last_edge = 0;
 bit resume_at_last_edge = 0;
+bit spi_pause_last = 0;
+bit spi_paused = 0;
 
 function automatic void tx_bits(logic [31:0] value, int width);
   for (int i = width - 1; i >= 0; i--) spi_tx.push_back(value[i]);
 endfunction
 
 // Sends spi_tx, or only its first edges bits when edges is smaller, and
-// leaves spi_cs_n high for one period before returning.
+// leaves spi_cs_n high for one period before returning. With spi_pause_last
+// set, spi_sclk stays low before the last edge until it is cleared.
 task automatic spi_transfer(int edges);
   spi_rx.delete();
   spi_mosi = spi_tx[0];
@@ -20,6 +23,11 @@ task automatic spi_transfer(int edges);
   #(SPI_HALF);
   for (int i = 0; i < edges; i++) begin
     spi_rx.push_back(spi_miso);
+    if (i == edges - 1 && spi_pause_last) begin
+      spi_paused = 1;
+      wait (!spi_pause_last);
+      spi_paused = 0;
+    end
     spi_sclk = 1;
     spi_edge_pairs = pairs_sent;
     spi_edge_ns = $realtime;
