@@ -120,6 +120,7 @@ module strait_brf_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #((test_mode ? SHIFT_PERIOD : period_ns) / 2.0);
+      sample_port();
       if (clock_running || clk) clk = ~clk;
     end
   end
