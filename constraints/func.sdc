@@ -14,10 +14,10 @@ if {[llength $scan_data]} {
     # In this mode test_mode is 0, so the internal scan enable (scan_en and test_mode) is 0 and no scan data input
     # is ever captured. Links launched on clk_div2 stay timed, because they are the only paths inside that clock,
     # and the others take the 40 ns shift cycle as their bound, links across a domain's edge too.
-    set_max_delay 40.0 -ignore_clock_latency -from [get_clocks {clk sens_clk spi_sclk}] -to $scan_data
+    set_max_delay 40.0 -ignore_clock_latency -from [get_clocks {clk sens_clk spi_sclk spi_cs_n}] -to $scan_data
 
     # hold is not checked on them for the same reason, and the shift mode keeps it
-    set_false_path -hold -from [get_clocks {clk sens_clk spi_sclk}] -to $scan_data
+    set_false_path -hold -from [get_clocks {clk sens_clk spi_sclk spi_cs_n}] -to $scan_data
 }
 
 source [file join $constraints common.tcl]

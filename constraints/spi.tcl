@@ -4,6 +4,10 @@ set spi_inputs [get_ports {spi_mosi spi_cs_n}]
 set_input_delay -clock spi_sclk -clock_fall -max 16.0 $spi_inputs
 set_input_delay -clock spi_sclk -clock_fall -min 0.0 $spi_inputs
 
+# as a clock, spi_cs_n reaches its pin as late as its input delay allows
+set_clock_latency -source -min 0.0 [get_clocks spi_cs_n]
+set_clock_latency -source -max 16.0 [get_clocks spi_cs_n]
+
 # miso leaves on the falling edge and must reach the master 16 ns before its next rising edge
 set_output_delay -clock spi_sclk -max 16.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
@@ -17,6 +21,13 @@ if {$mode eq "flow"} {
     # replaces the flops, so the flow bounds the whole crossing.
     set_max_delay 7.5 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks clk]
     set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sclk]
+
+    # The SPI release register meets clk only where test_mode is free here, through the reset bypass and its scan
+    # links, so it gets the same bound.
+    set_max_delay 7.5 -ignore_clock_latency -from [get_clocks spi_cs_n] -to [get_clocks clk]
+    set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_cs_n]
+    set_false_path -hold -from [get_clocks spi_cs_n] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_cs_n]
 } else {
     set_max_delay 7.5 -ignore_clock_latency -from [get_cells u_core.u_spi.req_*] -to [get_clocks clk]
     set_max_delay 7.5 -ignore_clock_latency -from [get_cells {u_core.u_regs.ack_toggle* u_core.u_regs.read_data*}] \

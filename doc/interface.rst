@@ -832,4 +832,7 @@ Requests that meet on one resource
    * - SPI shift register
      - ``rst_n`` asserted or ``spi_cs_n`` raised during a transfer
      - The transfer has no effect. The next transfer starts afresh,
-       including the first transfer after ``rst_n`` is released.
+       including the first transfer after ``rst_n`` is released. After
+       ``rst_n`` the port takes a transfer only from a falling ``spi_cs_n``
+       that follows the release, so the bits that a cut transfer goes on
+       sending are ignored.

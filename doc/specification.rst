@@ -675,8 +675,9 @@ Resets
    * - ``rst_n`` pad
      - everything
      - Asserts asynchronously, released through a synchronizer in the core
-       and sensor domains. The SPI registers are cleared while ``rst_n`` is
-       low or ``spi_cs_n`` is high. Registers return to their reset values.
+       and sensor domains. The SPI registers stay in reset until the falling
+       ``spi_cs_n`` that starts the next transfer, so the rest of a transfer
+       cut by ``rst_n`` is ignored. Registers return to their reset values.
    * - ``pipe_reset`` bit
      - line counter, warp, lanes, binner, output port, correlator, refit
      - Registers and coefficients are kept. The output port finishes the
@@ -770,6 +771,11 @@ Clocking
      - 80 ns
      - SPI shift register and bit counter on the rising edge, ``spi_miso``
        register on the falling edge
+   * - ``spi_cs_n``
+     - port ``spi_cs_n``, falling edge, with the master's falling
+       ``spi_sclk`` and up to 16 ns after it
+     - 80 ns, as ``spi_sclk``
+     - ``spi_armed``, which releases the SPI resets
    * - ``clk_div2``
      - generated from ``clk``, divided by 2, on
        ``u_core.u_clkrst.u_div2_buf/X``
@@ -818,6 +824,8 @@ with the functional clock on ``A0``, pad ``clk`` on ``A1`` and ``test_mode`` on
      - ``clk_div2``
    * - ``u_core.u_clkrst.u_out_clk_mux``
      - inverted ``clk`` of ``out_clk_reg``
+   * - ``u_core.u_clkrst.u_spi_select_mux``
+     - inverted ``spi_cs_n`` of ``spi_armed``
 
 In ``shift`` every register is clocked on the rising edge of pad ``clk``,
 except the ``spi_miso`` register, which stays on the falling edge and sits at
@@ -854,18 +862,25 @@ Reset nets
      - synchronous to ``sens_clk``
      - sensor side of ``brf_rx``
    * - ``spi_rst_n``
-     - ``rst_n`` pad
-     - asynchronous, while ``spi_sclk`` idles
+     - register ``spi_armed``, cleared by ``rst_n`` and set by the falling
+       ``spi_cs_n``
+     - at the falling ``spi_cs_n``, 40 ns before the first rising
+       ``spi_sclk``
      - request toggle and fields of ``brf_spi``, acknowledge synchronizer
    * - ``spi_clear_n``
-     - ``rst_n`` and not ``spi_cs_n``
-     - ``spi_cs_n`` falls 40 ns before the first rising ``spi_sclk``
+     - ``spi_armed`` and not ``spi_cs_n``
+     - at the falling ``spi_cs_n``, 40 ns before the first rising
+       ``spi_sclk``
      - SPI shift register, bit counter, ``spi_miso`` register
 
 ``CTRL.rx_reset`` and ``CTRL.pipe_reset`` are held set while BIST runs. The
 SPI domain has no reset synchronizer, because ``spi_sclk`` runs only during a
 transfer and a synchronizer on it would release two edges into the first
-one. In ``test_mode`` every net in the table is driven from the ``rst_n`` pad.
+one. Its reset is released by the falling ``spi_cs_n`` instead. ``spi_armed``
+is cleared by ``rst_n`` and set on that edge, so a release of ``rst_n`` during
+a transfer, with ``spi_sclk`` running, leaves the SPI registers in reset until
+``spi_cs_n`` has been high and falls again. In ``test_mode`` every net in the
+table is driven from the ``rst_n`` pad.
 
 Note that ``spi_clear_n`` is a level. A four-state simulation that holds
 ``spi_cs_n`` high from time 0 sees no edge on it, so the shift register stays
@@ -899,6 +914,15 @@ Clock domain crossings
    * - ``rst_n`` and ``rx_run``
      - ``u_sens_rst_sync``
      - asynchronous assertion, release on ``sens_clk``
+   * - ``rst_n``
+     - ``u_clkrst.spi_armed`` (``spi_cs_n``)
+     - asynchronous assertion, release taken by the next falling
+       ``spi_cs_n``. A release within the register's recovery time of
+       that edge takes or ignores the whole transfer.
+   * - ``u_clkrst.spi_armed`` (``spi_cs_n``)
+     - SPI registers (``spi_sclk``)
+     - recovery timed from the falling ``spi_cs_n`` to the first rising
+       ``spi_sclk``, 40 ns less the 16 ns input budget
 
 Paths between asynchronous clocks are bounded to one ``clk`` period and have
 no hold check.
@@ -1601,3 +1625,17 @@ The RTL is frozen, and each change below is listed with its reason.
        1.0 ns hold at the rising ``out_clk``), and ``pipe_reset`` written
        in the ``resets`` run while a frame's last binned words stream,
        landing once on each phase of ``clk_div2``.
+   * - ``spi_rst_n`` and ``spi_clear_n`` come from ``spi_armed``, a register
+       in ``brf_clkrst`` that ``rst_n`` clears and the falling ``spi_cs_n``
+       sets through the test clock multiplexer ``u_spi_select_mux``.
+     - With ``spi_cs_n`` held low, the SPI registers left reset with
+       ``rst_n`` while ``spi_sclk`` ran, and the bit counter started again
+       at the next rising edge. A 48-bit burst to ``PEAK_THRESHOLD`` cut over
+       its 6th to 8th edges wrote 256 to ``LINE_LENGTH``, and cut transfers
+       of random content cleared ``rx_reset`` and ``pipe_reset``. That
+       release had no recovery check.
+     - ``resets`` run: the burst cut over edges 6 to 8, 4 to 5 and 6 to 12,
+       and six random transfers whose bits after the release form a whole
+       write, each followed by reads of the writable registers at their
+       reset values. The release is now timed as recovery from
+       ``spi_cs_n`` to ``spi_sclk``. Routed slack is not yet measured.

@@ -35,6 +35,9 @@ module brf_clkrst (
   logic clk_inverted;
   logic out_clk_source;
   logic out_clk_reg;
+  logic spi_select;
+  logic spi_select_clock;
+  logic spi_armed;
 
   // test clock selection
   brf_clkmux u_sens_clk_mux (
@@ -90,10 +93,27 @@ module brf_clkrst (
   assign sens_rst_n = test_mode ? rst_n : sens_rst_sync_n;
 
   // spi resets
-  // no synchronizer on spi_sclk, because it only runs during a transfer
-  // the clear is released by spi_cs_n half a period before the first rising edge
-  assign spi_rst_n = rst_n;
-  assign spi_clear_n = test_mode ? rst_n : (rst_n & !spi_cs_n);
+  // the SPI registers stay in reset from rst_n to the falling spi_cs_n that starts the next transfer,
+  // so a transfer cut by rst_n is ignored to its end and the release never meets a running spi_sclk
+  assign spi_select = !spi_cs_n;
+
+  brf_clkmux u_spi_select_mux (
+    .clk_func(spi_select),
+    .clk_test(clk),
+    .select_test(test_mode),
+    .clk_out(spi_select_clock)
+  );
+
+  always_ff @(posedge spi_select_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      spi_armed <= 1'b0;
+    end else begin
+      spi_armed <= 1'b1;
+    end
+  end
+
+  assign spi_rst_n = test_mode ? rst_n : spi_armed;
+  assign spi_clear_n = test_mode ? rst_n : (spi_armed & !spi_cs_n);
 
   // clock divider
   always_ff @(posedge clk or negedge core_rst_n) begin

@@ -1,3 +1,6 @@
+# the master launches spi_cs_n on the falling spi_sclk, and the constraints time the two clocks together
+related_clocks = [["spi_sclk", "spi_cs_n"]]
+
 # timing modes
 [[mode]]
 name = "func"
@@ -13,6 +16,13 @@ sdc = ["constraints/bist.sdc"]
 
 [timing]
 max_fanout = 8
+
+# the falling spi_cs_n that starts a transfer releases the SPI resets
+[[timing.clock]]
+name = "spi_cs_n"
+modes = ["func", "bist"]
+period_ns = 80.0
+uncertainty_ns = [0.05, 0.225]
 
 # board load on the output pads
 [[timing.macro_pin]]
@@ -31,18 +41,18 @@ modes = ["shift"]
 reason = "test_mode drives every reset net straight from the pad, and the tester holds rst_n inactive while it shifts and captures"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_clkrst.spi_armed*"]
+modes = ["func", "bist"]
+reason = "rst_n clears spi_armed at once, and the next falling spi_cs_n sets it and so releases the SPI registers 40 ns ahead of the first rising spi_sclk. spi_cs_n has no edge while a transfer runs, so a release of rst_n during a transfer leaves the rest of it ignored, and a release within the recovery time of a falling spi_cs_n either takes or ignores that whole transfer"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "u_core.u_clkrst.rx_run"]
 to = ["u_core.u_clkrst.*"]
 modes = ["func", "bist"]
 reason = "rst_n and the receiver reset bit are released through a two-stage synchronizer in each clock domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_core.u_spi.*", "*req_*", "*spi_miso*"]
-modes = ["func", "bist"]
-reason = "the SPI registers are cleared by rst_n with no synchronizer because spi_sclk runs only during a transfer, and rst_n is released while spi_sclk is idle"
 
 [[crossing]]
 scheme = "other"

@@ -169,6 +169,78 @@ task automatic pairs_between_frames();
   check_drops(drops, 5, 5, "after five pairs between frames");
 endtask
 
+// rst_n falls 20 ns before rising spi_sclk edge first and rises 45 ns after
+// edge last, while the master clocks on with spi_cs_n low
+task automatic reset_in_transfer(int first, int last);
+  wait (spi_cs_n == 1'b0);
+  wait (spi_edges_done == first - 1);
+  #(2 * SPI_HALF - 20.0);
+  rst_n = 0;
+  wait (spi_edges_done == last);
+  #(45.0);
+  rst_n = 1;
+endtask
+
+task automatic expect_reset_values(string what);
+  spi_expect(REG_CTRL, RX_RESET | PIPE_RESET, {"CTRL ", what});
+  spi_expect(REG_LINE_LENGTH, 16'd1024, {"LINE_LENGTH ", what});
+  spi_expect(REG_PEAK_THRESHOLD, 16'd2560, {"PEAK_THRESHOLD ", what});
+  spi_expect(REG_SCALE1, 16'd4096, {"SCALE1 ", what});
+  spi_expect(REG_SCALE2, 16'd4096, {"SCALE2 ", what});
+  spi_expect(REG_COEF_ADDR, 16'h0000, {"COEF_ADDR ", what});
+endtask
+
+// A transfer cut by rst_n has no effect, even where the bits after the
+// release would read, alone, as a whole write.
+task automatic cut_transfer_by_reset(int first, int last, string what);
+  fork
+    spi_transfer(spi_tx.size());
+    reset_in_transfer(first, last);
+  join
+  check_miso_low(first - 1, spi_rx.size(), what);
+  expect_reset_values({"after ", what});
+endtask
+
+// The burst writes PEAK_THRESHOLD, and its bits from the 9th on would write
+// 256 to LINE_LENGTH.
+task automatic transfers_cut_by_reset();
+  logic [47:0] burst;
+  logic [6:0] writable [6] = '{REG_CTRL, REG_LINE_LENGTH, REG_PEAK_THRESHOLD, REG_SCALE1, REG_SCALE2, REG_COEF_ADDR};
+  burst = {1'b1, REG_PEAK_THRESHOLD, 1'b1, REG_LINE_LENGTH, 8'h5A, 16'h0100, 8'hC3};
+  spi_tx.delete();
+  tx_bits(burst[47:16], 32);
+  tx_bits(burst[15:0], 16);
+  cut_transfer_by_reset(6, 8, "a burst with rst_n low over edges 6 to 8");
+  cut_transfer_by_reset(4, 5, "a burst with rst_n low over edges 4 and 5");
+  cut_transfer_by_reset(6, 12, "a burst with rst_n low over edges 6 to 12");
+
+  // random bits up to the release, then a write of a value that differs
+  // from the register's reset value
+  repeat (6) begin
+    int first;
+    int last;
+    logic [6:0] address;
+    logic [15:0] data;
+    first = $urandom_range(2, 24);
+    last = $urandom_range(first, first + 8);
+    address = writable[$urandom_range(0, 5)];
+    data = 16'($urandom);
+    case (address)
+      REG_CTRL: data &= 16'h0034;
+      REG_LINE_LENGTH: data = 16'(2 * $urandom_range(32, 511));
+      REG_COEF_ADDR: data[7:0] = 8'($urandom_range(1, 255));
+      REG_PEAK_THRESHOLD: if (data == 16'd2560) data ^= 16'h0001;
+      default: if (data == 16'd4096) data ^= 16'h0001;
+    endcase
+    spi_tx.delete();
+    tx_bits($urandom, last);
+    tx_bits({1'b1, address, 8'($urandom), data}, 32);
+    tx_bits($urandom, $urandom_range(0, 15));
+    cut_transfer_by_reset(first, last, $sformatf("%0d bits with rst_n low over edges %0d to %0d and a write of 0x%04x to 0x%02x after them",
+                                                 spi_tx.size(), first, last, data, address));
+  end
+endtask
+
 // pipe_reset is written while a frame's last binned words stream. The request
 // synchronizer takes a fixed number of clk cycles, so the write's last edge,
 // given once just after a rising clk_div2 edge and once just after the clk
@@ -212,6 +284,9 @@ endtask
 task automatic run_resets();
   logic [15:0] imaging;
   watchdog_ns = 2.5e6;
+  pulse_reset(200.0);
+  #(20.0);
+  transfers_cut_by_reset();
   start_case("short");
   imaging = imaging_ctrl(params[3][0]);
   start_imaging(params[3][0]);

@@ -6,6 +6,7 @@ longint spi_edge_pairs = 0;
 realtime spi_edge_ns = 0;
 bit hold_at_last_edge = 0;
 bit resume_at_last_edge = 0;
+int spi_edges_done = 0;
 bit spi_pause_last = 0;
 bit spi_paused = 0;
 
@@ -18,6 +19,7 @@ endfunction
 // set, spi_sclk stays low before the last edge until it is cleared.
 task automatic spi_transfer(int edges);
   spi_rx.delete();
+  spi_edges_done = 0;
   spi_mosi = spi_tx[0];
   spi_cs_n = 0;
   #(SPI_HALF);
@@ -29,6 +31,7 @@ task automatic spi_transfer(int edges);
       spi_paused = 0;
     end
     spi_sclk = 1;
+    spi_edges_done = i + 1;
     spi_edge_pairs = pairs_sent;
     spi_edge_ns = $realtime;
     if (i == edges - 1) begin
