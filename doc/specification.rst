@@ -268,7 +268,10 @@ order ``k = 0 .. NB/2-1``, ``w = 0 .. L/2-1``. ``out_valid`` is high with each
 word and ``out_sof`` with the first word of binned band 0. ``out_clk`` is a
 half-rate clock from a register on the falling edge of ``clk``; it rises
 11.25 ns after the rising ``clk`` edge that launches the data, so the
-receiver samples each word on the rising edge of ``out_clk``.
+receiver samples each word on the rising edge of ``out_clk``. Every change of
+``out_pix``, ``out_valid`` and ``out_sof`` is launched by a rising
+``clk_div2`` edge, a stop by ``pipe_reset`` too. Only ``rst_n`` clears the
+output registers asynchronously.
 
 Correlator
 ----------
@@ -684,12 +687,14 @@ Resets
    * - ``rst_n`` pad
      - everything
      - Asserts asynchronously, released through a synchronizer in the core
-       and sensor domains. The SPI registers are cleared while ``rst_n`` is
-       low or ``spi_cs_n`` is high. Registers return to their reset values.
+       and sensor domains. The SPI registers stay in reset until the falling
+       ``spi_cs_n`` that starts the next transfer, so the rest of a transfer
+       cut by ``rst_n`` is ignored. Registers return to their reset values.
    * - ``pipe_reset`` bit
      - line counter, warp, lanes, binner, output port, correlator, refit
      - ``FRAME_COUNT`` and ``REFIT_COUNT`` restart at 0. The other registers
-       and the coefficients are kept. The output port sends nothing. After
+       and the coefficients are kept. The output port finishes the word on
+       its pins and at most one more, then sends nothing. After
        release the pipeline starts with the next ``sens_sof``.
    * - ``rx_reset`` bit
      - receiver, both domains
@@ -781,6 +786,11 @@ Clocking
      - 80 ns
      - SPI shift register and bit counter on the rising edge, ``spi_miso``
        register on the falling edge
+   * - ``spi_cs_n``
+     - port ``spi_cs_n``, falling edge, with the master's falling
+       ``spi_sclk`` and up to 16 ns after it
+     - 80 ns, as ``spi_sclk``
+     - ``spi_armed``, which releases the SPI resets
    * - ``clk_div2``
      - generated from ``clk``, divided by 2, on
        ``u_core.u_clkrst.u_div2_buf/X``
@@ -829,6 +839,8 @@ with the functional clock on ``A0``, pad ``clk`` on ``A1`` and ``test_mode`` on
      - ``clk_div2``
    * - ``u_core.u_clkrst.u_out_clk_mux``
      - inverted ``clk`` of ``out_clk_reg``
+   * - ``u_core.u_clkrst.u_spi_select_mux``
+     - inverted ``spi_cs_n`` of ``spi_armed``
 
 In ``shift`` every register is clocked on the rising edge of pad ``clk``,
 except the ``spi_miso`` register, which stays on the falling edge and sits at
@@ -865,18 +877,25 @@ Reset nets
      - synchronous to ``sens_clk``
      - sensor side of ``brf_rx``
    * - ``spi_rst_n``
-     - ``rst_n`` pad
-     - asynchronous, while ``spi_sclk`` idles
+     - register ``spi_armed``, cleared by ``rst_n`` and set by the falling
+       ``spi_cs_n``
+     - at the falling ``spi_cs_n``, 40 ns before the first rising
+       ``spi_sclk``
      - request toggle and fields of ``brf_spi``, acknowledge synchronizer
    * - ``spi_clear_n``
-     - ``rst_n`` and not ``spi_cs_n``
-     - ``spi_cs_n`` falls 40 ns before the first rising ``spi_sclk``
+     - ``spi_armed`` and not ``spi_cs_n``
+     - at the falling ``spi_cs_n``, 40 ns before the first rising
+       ``spi_sclk``
      - SPI shift register, bit counter, ``spi_miso`` register
 
 ``CTRL.rx_reset`` and ``CTRL.pipe_reset`` are held set while BIST runs. The
 SPI domain has no reset synchronizer, because ``spi_sclk`` runs only during a
 transfer and a synchronizer on it would release two edges into the first
-one. In ``test_mode`` every net in the table is driven from the ``rst_n`` pad.
+one. Its reset is released by the falling ``spi_cs_n`` instead. ``spi_armed``
+is cleared by ``rst_n`` and set on that edge, so a release of ``rst_n`` during
+a transfer, with ``spi_sclk`` running, leaves the SPI registers in reset until
+``spi_cs_n`` has been high and falls again. In ``test_mode`` every net in the
+table is driven from the ``rst_n`` pad.
 
 Note that ``spi_clear_n`` is a level. A four-state simulation that holds
 ``spi_cs_n`` high from time 0 sees no edge on it, so the shift register stays
@@ -910,6 +929,15 @@ Clock domain crossings
    * - ``rst_n`` and ``rx_run``
      - ``u_sens_rst_sync``
      - asynchronous assertion, release on ``sens_clk``
+   * - ``rst_n``
+     - ``u_clkrst.spi_armed`` (``spi_cs_n``)
+     - asynchronous assertion, release taken by the next falling
+       ``spi_cs_n``. A release within the register's recovery time of
+       that edge takes or ignores the whole transfer.
+   * - ``u_clkrst.spi_armed`` (``spi_cs_n``)
+     - SPI registers (``spi_sclk``)
+     - recovery timed from the falling ``spi_cs_n`` to the first rising
+       ``spi_sclk``, 40 ns less the 16 ns input budget
 
 Paths between asynchronous clocks are bounded to one ``clk`` period and have
 no hold check.
@@ -1537,8 +1565,7 @@ not yet measured.
 Changes since freeze
 --------------------
 
-The RTL is frozen, and each change below has a reason from a sign-off run or
-a failing test.
+The RTL is frozen, and each change below is listed with its reason.
 
 .. list-table::
    :header-rows: 1
@@ -1641,3 +1668,33 @@ a failing test.
      - bench run ``frame_starts`` (seven cuts in bands 5 to 7, each followed
        by a whole frame, and the frame counters), every bench run, coverage
        and mutants
+   * - The output registers of ``brf_tx`` and the word register in front of
+       them are cleared by ``core_rst_n`` alone. ``pipe_reset`` empties the
+       two-word buffer, so the word register turns invalid at the ``clk``
+       edge midway between two rising ``clk_div2`` edges and the pins follow
+       at a rising ``clk_div2`` edge, after at most one more word.
+       ``out_pix`` keeps its last word while ``out_valid`` is low.
+     - ``pipe_run`` falls on any ``clk`` edge. As the clear of the output
+       registers it changed ``out_pix``, ``out_valid`` and ``out_sof``
+       3.75 ns before the rising ``out_clk`` whenever it fell midway, inside
+       the receiver's 6.0 ns setup, with ``out_valid`` still high. The
+       recovery and removal checks end at the clear pins, so no timing check
+       saw the path to the pads.
+     - Port timing check at the pins in every bench run (6.0 ns setup and
+       1.0 ns hold at the rising ``out_clk``), and ``pipe_reset`` written
+       in the ``resets`` run while a frame's last binned words stream,
+       landing once on each phase of ``clk_div2``.
+   * - ``spi_rst_n`` and ``spi_clear_n`` come from ``spi_armed``, a register
+       in ``brf_clkrst`` that ``rst_n`` clears and the falling ``spi_cs_n``
+       sets through the test clock multiplexer ``u_spi_select_mux``.
+     - With ``spi_cs_n`` held low, the SPI registers left reset with
+       ``rst_n`` while ``spi_sclk`` ran, and the bit counter started again
+       at the next rising edge. A 48-bit burst to ``PEAK_THRESHOLD`` cut over
+       its 6th to 8th edges wrote 256 to ``LINE_LENGTH``, and cut transfers
+       of random content cleared ``rx_reset`` and ``pipe_reset``. That
+       release had no recovery check.
+     - ``resets`` run: the burst cut over edges 6 to 8, 4 to 5 and 6 to 12,
+       and six random transfers whose bits after the release form a whole
+       write, each followed by reads of the writable registers at their
+       reset values. The release is now timed as recovery from
+       ``spi_cs_n`` to ``spi_sclk``. Routed slack is not yet measured.

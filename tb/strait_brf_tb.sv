@@ -109,6 +109,7 @@ module strait_brf_tb;
   `include "strait_brf_tb_spi.svh"
   `include "strait_brf_tb_stream.svh"
   `include "strait_brf_tb_scoreboard.svh"
+  `include "strait_brf_tb_ports.svh"
 
   // clocks
   // Clearing clock_running holds clk low from its next falling edge on, as a
@@ -119,6 +120,7 @@ module strait_brf_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #((test_mode ? SHIFT_PERIOD : period_ns) / 2.0);
+      sample_port();
       if (clock_running || clk) clk = ~clk;
     end
   end
