@@ -22,12 +22,14 @@ if {$mode eq "flow"} {
     set_max_delay 7.5 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks clk]
     set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sclk]
 
-    # The SPI release register meets clk only where test_mode is free here, through the reset bypass and its scan
-    # links, so it gets the same bound.
-    set_max_delay 7.5 -ignore_clock_latency -from [get_clocks spi_cs_n] -to [get_clocks clk]
-    set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_cs_n]
-    set_false_path -hold -from [get_clocks spi_cs_n] -to [get_clocks clk]
-    set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_cs_n]
+    # With test_mode free, the SPI registers also take clk through their test multiplexers, but the clears that
+    # spi_cs_n reaches are then driven by rst_n, so no path from spi_cs_n to clk exists in either mode.
+    set_false_path -from [get_clocks spi_cs_n] -to [get_clocks clk]
+    set_false_path -from [get_clocks clk] -through [get_ports spi_cs_n] -to [get_pins -quiet u_core.u_spi.*/RESET_B]
+
+    # spi_armed captures a constant on spi_cs_n and only its scan input on clk, so nothing is captured on spi_cs_n.
+    # Without this the hold repair strung 40 delay cells on the scan input against the clock's 16 ns latency.
+    set_false_path -to [get_clocks spi_cs_n]
 } else {
     set_max_delay 7.5 -ignore_clock_latency -from [get_cells u_core.u_spi.req_*] -to [get_clocks clk]
     set_max_delay 7.5 -ignore_clock_latency -from [get_cells {u_core.u_regs.ack_toggle* u_core.u_regs.read_data*}] \
