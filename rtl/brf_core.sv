@@ -96,10 +96,9 @@ module brf_core (
   // band store
   logic         band_done;
   logic [6:0]   band_done_band;
-  logic [2:0]   band_done_slot;
+  logic [11:0]  band_done_base;
   logic         corr_rd_req;
-  logic [2:0]   corr_rd_slot;
-  logic [8:0]   corr_rd_word;
+  logic [11:0]  corr_rd_addr;
   logic         corr_rd_gnt;
   logic         corr_rd_valid;
   logic [23:0]  corr_rd_data;
@@ -339,7 +338,6 @@ module brf_core (
     .scan_en(scan_en),
     .wr_valid(wr_valid),
     .wr_data(wr_data),
-    .wr_word(wr_word),
     .wr_band(wr_band),
     .wr_first(wr_first),
     .wr_band_last(wr_band_last),
@@ -348,10 +346,9 @@ module brf_core (
     .frm_bands(frm_bands),
     .band_done(band_done),
     .band_done_band(band_done_band),
-    .band_done_slot(band_done_slot),
+    .band_done_base(band_done_base),
     .corr_rd_req(corr_rd_req),
-    .corr_rd_slot(corr_rd_slot),
-    .corr_rd_word(corr_rd_word),
+    .corr_rd_addr(corr_rd_addr),
     .corr_rd_gnt(corr_rd_gnt),
     .corr_rd_valid(corr_rd_valid),
     .corr_rd_data(corr_rd_data),
@@ -526,14 +523,13 @@ module brf_core (
     .frame_count(frame_count),
     .band_done(band_done),
     .band_done_band(band_done_band),
-    .band_done_slot(band_done_slot),
+    .band_done_base(band_done_base),
     .refit_enable(refit_enable),
     .ref_band(ref_band),
     .refit_stride(refit_stride),
     .peak_threshold(peak_threshold),
     .corr_rd_req(corr_rd_req),
-    .corr_rd_slot(corr_rd_slot),
-    .corr_rd_word(corr_rd_word),
+    .corr_rd_addr(corr_rd_addr),
     .corr_rd_gnt(corr_rd_gnt),
     .corr_rd_valid(corr_rd_valid),
     .corr_rd_data(corr_rd_data),

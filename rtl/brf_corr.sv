@@ -15,14 +15,13 @@ module brf_corr
   input  logic [15:0] frame_count,
   input  logic band_done,
   input  logic [6:0] band_done_band,
-  input  logic [2:0] band_done_slot,
+  input  logic [11:0] band_done_base,
   input  logic refit_enable,
   input  logic ref_band,
   input  logic [3:0] refit_stride,
   input  logic [15:0] peak_threshold,
   output logic corr_rd_req,
-  output logic [2:0] corr_rd_slot,
-  output logic [8:0] corr_rd_word,
+  output logic [11:0] corr_rd_addr,
   input  logic corr_rd_gnt,
   input  logic corr_rd_valid,
   input  logic [23:0] corr_rd_data,
@@ -87,7 +86,7 @@ module brf_corr
   logic sampling;
   logic [9:0] column_position [5];
   logic copy_start;
-  logic [2:0] copy_slot;
+  logic [11:0] copy_line;
   logic [9:0] copy_window [6];
   logic [2:0] region_free;
   logic copy_busy;
@@ -99,7 +98,7 @@ module brf_corr
   logic [2:0] load_column_a;
   logic [2:0] load_column_b;
   logic [6:0] load_column_limit;
-  logic [2:0] load_slot;
+  logic [11:0] load_line;
   logic [9:0] load_start_a;
   logic [9:0] load_start_b;
   logic load_done;
@@ -131,14 +130,14 @@ module brf_corr
     .frame_count(frame_count),
     .band_done(band_done),
     .band_done_band(band_done_band),
-    .band_done_slot(band_done_slot),
+    .band_done_base(band_done_base),
     .refit_enable(refit_enable),
     .ref_band(ref_band),
     .refit_stride(refit_stride),
     .sampling(sampling),
     .column_position(column_position),
     .copy_start(copy_start),
-    .copy_slot(copy_slot),
+    .copy_line(copy_line),
     .copy_window(copy_window),
     .region_free(region_free),
     .copy_busy(copy_busy),
@@ -150,7 +149,7 @@ module brf_corr
     .load_column_a(load_column_a),
     .load_column_b(load_column_b),
     .load_column_limit(load_column_limit),
-    .load_slot(load_slot),
+    .load_line(load_line),
     .load_start_a(load_start_a),
     .load_start_b(load_start_b),
     .load_done(load_done),
@@ -210,7 +209,7 @@ module brf_corr
 
   // store reads for the window copy and the reference band
   logic [1:0] job_req;
-  logic [2:0] job_slot [2];
+  logic [11:0] job_base [2];
   logic [9:0] job_start_a [2];
   logic [9:0] job_start_b [2];
   logic [1:0] job_gnt;
@@ -224,7 +223,7 @@ module brf_corr
     .clk(gclk),
     .rst_n(rst_n),
     .job_req(job_req),
-    .job_slot(job_slot),
+    .job_base(job_base),
     .job_start_a(job_start_a),
     .job_start_b(job_start_b),
     .job_gnt(job_gnt),
@@ -233,8 +232,7 @@ module brf_corr
     .quad_data(quad_data),
     .quad_pop(quad_owner ? load_pop : copy_pop),
     .corr_rd_req(corr_rd_req),
-    .corr_rd_slot(corr_rd_slot),
-    .corr_rd_word(corr_rd_word),
+    .corr_rd_addr(corr_rd_addr),
     .corr_rd_gnt(corr_rd_gnt),
     .corr_rd_valid(corr_rd_valid),
     .corr_rd_data(corr_rd_data)
@@ -249,14 +247,14 @@ module brf_corr
     .clk(gclk),
     .rst_n(rst_n),
     .start(copy_start),
-    .slot(copy_slot),
+    .base(copy_line),
     .window_start(copy_window),
     .region_free(region_free),
     .busy(copy_busy),
     .pair_done(copy_pair_done),
     .done(copy_done),
     .job_req(job_req[0]),
-    .job_slot(job_slot[0]),
+    .job_base(job_base[0]),
     .job_start_a(job_start_a[0]),
     .job_start_b(job_start_b[0]),
     .job_gnt(job_gnt[0]),
@@ -285,12 +283,12 @@ module brf_corr
     .column_a(load_column_a),
     .column_b(load_column_b),
     .column_limit(load_column_limit),
-    .slot(load_slot),
+    .line(load_line),
     .start_a(load_start_a),
     .start_b(load_start_b),
     .done(load_done),
     .job_req(job_req[1]),
-    .job_slot(job_slot[1]),
+    .job_base(job_base[1]),
     .job_start_a(job_start_a[1]),
     .job_start_b(job_start_b[1]),
     .job_gnt(job_gnt[1]),

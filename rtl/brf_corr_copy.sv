@@ -2,14 +2,14 @@ module brf_corr_copy (
   input  logic clk,
   input  logic rst_n,
   input  logic start,
-  input  logic [2:0] slot,
+  input  logic [11:0] base,
   input  logic [9:0] window_start [6],
   input  logic [2:0] region_free,
   output logic busy,
   output logic pair_done,
   output logic done,
   output logic job_req,
-  output logic [2:0] job_slot,
+  output logic [11:0] job_base,
   output logic [9:0] job_start_a,
   output logic [9:0] job_start_b,
   input  logic job_gnt,
@@ -39,7 +39,7 @@ module brf_corr_copy (
 
   // a pair region is written only after the band in service has loaded it
   assign job_req = busy && !requested && region_free[pair];
-  assign job_slot = slot;
+  assign job_base = base;
   assign job_start_a = window_start[{pair, 1'b0}];
   assign job_start_b = window_start[{pair, 1'b1}];
 

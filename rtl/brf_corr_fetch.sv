@@ -2,7 +2,7 @@ module brf_corr_fetch (
   input  logic clk,
   input  logic rst_n,
   input  logic [1:0] job_req,
-  input  logic [2:0] job_slot [2],
+  input  logic [11:0] job_base [2],
   input  logic [9:0] job_start_a [2],
   input  logic [9:0] job_start_b [2],
   output logic [1:0] job_gnt,
@@ -11,8 +11,7 @@ module brf_corr_fetch (
   output logic [47:0] quad_data,
   input  logic quad_pop,
   output logic corr_rd_req,
-  output logic [2:0] corr_rd_slot,
-  output logic [8:0] corr_rd_word,
+  output logic [11:0] corr_rd_addr,
   input  logic corr_rd_gnt,
   input  logic corr_rd_valid,
   input  logic [23:0] corr_rd_data
@@ -20,13 +19,37 @@ module brf_corr_fetch (
 
   localparam int DEPTH = 4;
 
+  // store addresses are {row, strip}, ten words a row
+  function automatic logic [9:0] ring_offset(input logic [8:0] word);
+    logic [16:0] product;
+    logic [5:0] rows;
+    product = 17'(word) * 17'd205;
+    rows = product[16:11];
+    return {rows, 4'(word - 9'(rows) * 9'd10)};
+  endfunction
+
+  function automatic logic [11:0] ring_add(input logic [11:0] address, input logic [9:0] offset);
+    logic [4:0] strip_sum;
+    logic carry;
+    strip_sum = {1'b0, address[3:0]} + {1'b0, offset[3:0]};
+    carry = strip_sum >= 5'd10;
+    return {address[11:4] + {2'b00, offset[9:4]} + 8'(carry), carry ? 4'(strip_sum - 5'd10) : strip_sum[3:0]};
+  endfunction
+
+  function automatic logic [11:0] ring_next(input logic [11:0] address);
+    return (address[3:0] == 4'd9) ? {address[11:4] + 8'd1, 4'd0} : {address[11:4], address[3:0] + 4'd1};
+  endfunction
+
   // job arbitration, the window copy first
   logic busy;
   logic owner;
   logic odd;
-  logic [2:0] slot;
-  logic [8:0] word_a;
-  logic [8:0] word_b;
+  logic placing;
+  logic [11:0] base;
+  logic [9:0] offset_a;
+  logic [9:0] offset_b;
+  logic [11:0] word_a;
+  logic [11:0] word_b;
   logic [6:0] requests_left;
   logic [5:0] quads_left;
   logic next_is_b;
@@ -63,9 +86,8 @@ module brf_corr_fetch (
 
   assign room = in_flight <= 2'd2 && 4'(count) + ((4'(in_flight) + 4'd2) >> 1) <= 4'(DEPTH);
   // a raised request stays up until it is granted
-  assign corr_rd_req = busy && requests_left != 7'd0 && (room || holding);
-  assign corr_rd_slot = slot;
-  assign corr_rd_word = next_is_b ? word_b : word_a;
+  assign corr_rd_req = busy && !placing && requests_left != 7'd0 && (room || holding);
+  assign corr_rd_addr = next_is_b ? word_b : word_a;
 
   // returned words alternate between the two windows
   logic return_is_b;
@@ -92,7 +114,10 @@ module brf_corr_fetch (
       busy <= 1'b0;
       owner <= 1'b0;
       odd <= 1'b0;
-      slot <= '0;
+      placing <= 1'b0;
+      base <= '0;
+      offset_a <= '0;
+      offset_b <= '0;
       word_a <= '0;
       word_b <= '0;
       requests_left <= '0;
@@ -110,9 +135,10 @@ module brf_corr_fetch (
         busy <= 1'b1;
         owner <= job_gnt[1];
         odd <= job_start_a[job_gnt[1]][0];
-        slot <= job_slot[job_gnt[1]];
-        word_a <= 9'(job_start_a[job_gnt[1]] >> 1);
-        word_b <= 9'(job_start_b[job_gnt[1]] >> 1);
+        placing <= 1'b1;
+        base <= job_base[job_gnt[1]];
+        offset_a <= ring_offset(9'(job_start_a[job_gnt[1]] >> 1));
+        offset_b <= ring_offset(9'(job_start_b[job_gnt[1]] >> 1));
         requests_left <= job_start_a[job_gnt[1]][0] ? 7'd66 : 7'd64;
         quads_left <= 6'd32;
         next_is_b <= 1'b0;
@@ -120,13 +146,20 @@ module brf_corr_fetch (
         first_return <= 1'b1;
       end
 
+      // the window starts are placed in the ring a cycle after the grant
+      if (placing) begin
+        placing <= 1'b0;
+        word_a <= ring_add(base, offset_a);
+        word_b <= ring_add(base, offset_b);
+      end
+
       if (corr_rd_req && corr_rd_gnt) begin
         requests_left <= requests_left - 7'd1;
         next_is_b <= !next_is_b;
         if (next_is_b) begin
-          word_b <= word_b + 9'd1;
+          word_b <= ring_next(word_b);
         end else begin
-          word_a <= word_a + 9'd1;
+          word_a <= ring_next(word_a);
         end
       end
 

@@ -7,12 +7,12 @@ module brf_corr_load (
   input  logic [2:0] column_a,
   input  logic [2:0] column_b,
   input  logic [6:0] column_limit,
-  input  logic [2:0] slot,
+  input  logic [11:0] line,
   input  logic [9:0] start_a,
   input  logic [9:0] start_b,
   output logic done,
   output logic job_req,
-  output logic [2:0] job_slot,
+  output logic [11:0] job_base,
   output logic [9:0] job_start_a,
   output logic [9:0] job_start_b,
   input  logic job_gnt,
@@ -43,7 +43,7 @@ module brf_corr_load (
   logic [2:0] column_a_q;
   logic [2:0] column_b_q;
   logic [6:0] column_limit_q;
-  logic [2:0] slot_q;
+  logic [11:0] line_q;
   logic [9:0] start_a_q;
   logic [9:0] start_b_q;
   logic [6:0] reads_issued;
@@ -52,7 +52,7 @@ module brf_corr_load (
   logic [4:0] count;
 
   assign job_req = busy && source_q == FROM_STORE && !requested;
-  assign job_slot = slot_q;
+  assign job_base = line_q;
   assign job_start_a = start_a_q;
   assign job_start_b = start_b_q;
 
@@ -173,7 +173,7 @@ module brf_corr_load (
       column_a_q <= '0;
       column_b_q <= '0;
       column_limit_q <= '0;
-      slot_q <= '0;
+      line_q <= '0;
       start_a_q <= '0;
       start_b_q <= '0;
       reads_issued <= '0;
@@ -198,7 +198,7 @@ module brf_corr_load (
         column_a_q <= column_a;
         column_b_q <= column_b;
         column_limit_q <= column_limit;
-        slot_q <= slot;
+        line_q <= line;
         start_a_q <= start_a;
         start_b_q <= start_b;
         reads_issued <= '0;

@@ -7,14 +7,14 @@ module brf_corr_sched (
   input  logic [15:0] frame_count,
   input  logic band_done,
   input  logic [6:0] band_done_band,
-  input  logic [2:0] band_done_slot,
+  input  logic [11:0] band_done_base,
   input  logic refit_enable,
   input  logic ref_band,
   input  logic [3:0] refit_stride,
   output logic sampling,
   output logic [9:0] column_position [5],
   output logic copy_start,
-  output logic [2:0] copy_slot,
+  output logic [11:0] copy_line,
   output logic [9:0] copy_window [6],
   output logic [2:0] region_free,
   input  logic copy_busy,
@@ -26,7 +26,7 @@ module brf_corr_sched (
   output logic [2:0] load_column_a,
   output logic [2:0] load_column_b,
   output logic [6:0] load_column_limit,
-  output logic [2:0] load_slot,
+  output logic [11:0] load_line,
   output logic [9:0] load_start_a,
   output logic [9:0] load_start_b,
   input  logic load_done,
@@ -185,7 +185,7 @@ module brf_corr_sched (
   // work waiting for the engine
   logic reference_request;
   logic [15:0] reference_frame;
-  logic [2:0] reference_slot;
+  logic [11:0] reference_line;
   logic [6:0] reference_unit;
   logic reference_band;
   logic reference_late;
@@ -273,7 +273,7 @@ module brf_corr_sched (
       band_residue <= '0;
       reference_request <= 1'b0;
       reference_frame <= '0;
-      reference_slot <= '0;
+      reference_line <= '0;
       reference_unit <= '0;
       reference_band <= 1'b0;
       reference_lost <= 1'b0;
@@ -301,7 +301,7 @@ module brf_corr_sched (
       smile_pending_ok <= 1'b0;
       smile_pending_shift <= '0;
       copy_start <= 1'b0;
-      copy_slot <= '0;
+      copy_line <= '0;
       corr_overrun <= 1'b0;
       copy_unit <= '0;
     end else begin
@@ -320,7 +320,7 @@ module brf_corr_sched (
       if (reference_hit) begin
         reference_request <= 1'b1;
         reference_frame <= band_frame.number;
-        reference_slot <= band_done_slot;
+        reference_line <= band_done_base;
         reference_unit <= band_frame.window_unit;
         reference_band <= band_frame.reference;
       end else if (take_reference || reference_late) begin
@@ -379,7 +379,7 @@ module brf_corr_sched (
         owner_frame <= band_frame.number;
         owner_last <= 8'(band_done_band) + 8'(band_frame.stride) >= band_frame.bands;
         copy_start <= 1'b1;
-        copy_slot <= band_done_slot;
+        copy_line <= band_done_base;
         copy_unit <= band_frame.window_unit;
       end else if (selected) begin
         corr_overrun <= 1'b1;
@@ -621,7 +621,7 @@ module brf_corr_sched (
     load_column_a = 3'd0;
     load_column_b = 3'd0;
     load_column_limit = columns_limit;
-    load_slot = reference_slot;
+    load_line = reference_line;
     load_start_a = window_at(0, reference_unit);
     load_start_b = window_at(1, reference_unit);
     xpow_reference = task_kind == TASK_REFERENCE;

@@ -1,5 +1,3 @@
-`include "tb/strait_brf_tb_pkg.svh"
-
 module strait_brf_tb;
 
   localparam realtime SENS_HALF = 5.0;
@@ -106,6 +104,21 @@ module strait_brf_tb;
   int frame_pairs = 65536;
   int frame_words = 32768;
 
+  // geometry of each frame of the case, and where its pairs and words begin in the case files
+  logic [31:0] geometry [0:63];
+  int frame_length [$];
+  int frame_bands [$];
+  int frame_pair_base [$];
+  int frame_word_base [$];
+
+  function automatic int pairs_of(int frame);
+    return frame_length[frame] * frame_bands[frame] / 2;
+  endfunction
+
+  function automatic int words_of(int frame);
+    return pairs_of(frame) / 2;
+  endfunction
+
   `include "strait_brf_tb_spi.svh"
   `include "strait_brf_tb_stream.svh"
   `include "strait_brf_tb_scoreboard.svh"
@@ -141,20 +154,37 @@ module strait_brf_tb;
     $finish;
   end
 
-  task automatic read_case(string name);
+  // A mixed case lists each frame's geometry in frames.hex, and its BAND_COUNT in params.hex
+  // is the number of bands with coefficients.
+  task automatic read_case(string name, bit mixed = 0);
     string folder;
+    int pairs;
     folder = {"tests/cases/", name, "/"};
     $readmemh({folder, "params.hex"}, params);
     $readmemh({folder, "coef.hex"}, coef_start);
     $readmemh({folder, "coef_end.hex"}, coef_end);
     $readmemh({folder, "sens.hex"}, sens_mem);
     $readmemh({folder, "out.hex"}, out_mem);
+    if (mixed) $readmemh({folder, "frames.hex"}, geometry);
     line_length = int'(params[0]);
     band_count = int'(params[1]);
     frames = int'(params[2]);
     frame_pairs = line_length * band_count / 2;
     frame_words = frame_pairs / 2;
-    if (params[11] != frames * frame_pairs || params[12] != frames * frame_words || params[13] != 2 * band_count)
+
+    frame_length.delete();
+    frame_bands.delete();
+    frame_pair_base.delete();
+    frame_word_base.delete();
+    pairs = 0;
+    for (int f = 0; f < frames; f++) begin
+      frame_length.push_back(mixed ? int'(geometry[f][19:8]) : line_length);
+      frame_bands.push_back(mixed ? int'(geometry[f][7:0]) : band_count);
+      frame_pair_base.push_back(pairs);
+      frame_word_base.push_back(pairs / 2);
+      pairs += pairs_of(f);
+    end
+    if (params[11] != pairs || params[12] != pairs / 2 || params[13] != 2 * band_count)
       fail($sformatf("case %s: file sizes in params.hex do not match its geometry", name));
     $display("case %s: L %0d, NB %0d, %0d frames", name, line_length, band_count, frames);
   endtask
@@ -184,7 +214,6 @@ module strait_brf_tb;
     spi_expect(REG_PEAK_THRESHOLD, params[7][15:0], "PEAK_THRESHOLD");
     spi_expect(REG_SCALE1, params[8][15:0], "SCALE1");
     spi_expect(REG_SCALE2, params[9][15:0], "SCALE2");
-    strait_brf_tb_pkg::line_words = line_length / 2;
   endtask
 
   task automatic load_case_coefficients();
@@ -202,8 +231,8 @@ module strait_brf_tb;
     spi_write(REG_CTRL, imaging_ctrl(refit));
   endtask
 
-  task automatic start_case(string name);
-    read_case(name);
+  task automatic start_case(string name, bit mixed = 0);
+    read_case(name, mixed);
     pulse_reset(200.0);
     #(20.0);
     program_case();

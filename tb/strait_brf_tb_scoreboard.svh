@@ -34,7 +34,7 @@ endfunction
 function automatic void limit_cut(int expectation);
   int half;
   int words;
-  half = line_length / 2;
+  half = frame_length[expect_frames[expectation]] / 2;
   words = (open_expectation == expectation && frame_open) ? open_words : 0;
   expect_limit[expectation] = ((words + 8) / half + 1) * half;
 endfunction
@@ -51,9 +51,11 @@ function automatic void take_word(logic [24:0] word);
 
   if (word[24]) begin
     if (frame_open && !expect_cut[open_expectation])
-      fail($sformatf("frame %0d ended after %0d of %0d words", open_expectation, open_words, frame_words));
+      fail($sformatf("frame %0d ended after %0d of %0d words", open_expectation, open_words,
+                     words_of(expect_frames[open_expectation])));
     else if (frame_open)
-      $display("note: frame %0d was cut after %0d of %0d words", open_expectation, open_words, frame_words);
+      $display("note: frame %0d was cut after %0d of %0d words", open_expectation, open_words,
+               words_of(expect_frames[open_expectation]));
     frame_open = 0;
     if (next_expectation < expect_frames.size()) begin
       open_expectation = next_expectation++;
@@ -69,10 +71,10 @@ function automatic void take_word(logic [24:0] word);
   end
 
   frame = expect_frames[open_expectation];
-  expected = out_mem[frame * frame_words + open_words];
+  expected = out_mem[frame_word_base[frame] + open_words];
   if (word !== expected) begin
     mismatches++;
-    half = line_length / 2;
+    half = frame_length[frame] / 2;
     if (mismatches <= SHOWN)
       fail($sformatf("frame %0d (case frame %0d) binned band %0d pixel %0d: expected %03x %03x sof %0d, got %03x %03x sof %0d",
                      open_expectation, frame, open_words / half, 2 * (open_words % half),
@@ -83,7 +85,7 @@ function automatic void take_word(logic [24:0] word);
   if (expect_limit[open_expectation] > 0 && open_words == expect_limit[open_expectation] + 1)
     fail($sformatf("frame %0d runs on past word %0d after an early sens_sof, beyond the binned band in progress",
                    open_expectation, expect_limit[open_expectation]));
-  if (open_words == frame_words) begin
+  if (open_words == words_of(frame)) begin
     frame_open = 0;
     frames_done++;
     frame_last_out.push_back($realtime);
@@ -122,7 +124,8 @@ endtask
 
 function automatic void check_all_output();
   if (frame_open && !expect_cut[open_expectation])
-    fail($sformatf("frame %0d stopped after %0d of %0d words", open_expectation, open_words, frame_words));
+    fail($sformatf("frame %0d stopped after %0d of %0d words", open_expectation, open_words,
+                   words_of(expect_frames[open_expectation])));
   for (int i = next_expectation; i < expect_frames.size(); i++) begin
     if (!expect_cut[i]) fail($sformatf("frame %0d (case frame %0d) was never output", i, expect_frames[i]));
   end

@@ -46,7 +46,7 @@ function automatic int plan_segment(int frame, int count, bit expected, bit gaps
 endfunction
 
 function automatic int plan_frame(int frame, bit expected = 1, bit gaps = 0);
-  return plan_segment(frame, frame_pairs, expected, gaps);
+  return plan_segment(frame, pairs_of(frame), expected, gaps);
 endfunction
 
 function automatic void drive_next_pair();
@@ -66,12 +66,12 @@ function automatic void drive_next_pair();
   if (!active_on) return;
   if (active.gaps && $urandom_range(0, 7) == 0) return;
   if (active.frame < 0) word = {active.frame == SHORT_FRAME && active_index == 0, 24'($urandom)};
-  else word = sens_mem[active.frame * frame_pairs + active_index];
+  else word = sens_mem[frame_pair_base[active.frame] + active_index];
   sens_valid = 1;
   sens_sof = word[24];
   sens_pix = word[23:0];
   sens_first = active.expected && active_index == 0;
-  sens_last = active.expected && active_index == frame_pairs - 1;
+  sens_last = active.expected && active.frame >= 0 && active_index == pairs_of(active.frame) - 1;
   active_index++;
   if (active_index >= active.count) active_on = 0;
 endfunction

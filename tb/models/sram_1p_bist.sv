@@ -1,5 +1,3 @@
-`include "tb/strait_brf_tb_pkg.svh"
-
 module sram_1p_bist_model #(
   parameter int WIDTH = 32,
   parameter int ADDR_BITS = 8
@@ -78,15 +76,11 @@ module sram_1p_bist_model #(
 
   string wanted;
   string path;
-  int strip = -1;
 
   // the block declares nothing, so %m names this module and not a block in it
   initial begin
     path = $sformatf("%m");
     path = path.substr(0, path.len() - 8);
-    for (int i = 0; i + 8 < path.len(); i++) begin
-      if (path.substr(i, i + 7) == "u_strip_" && path[i + 8] inside {["0":"9"]}) strip = path[i + 8] - "0";
-    end
     if ($value$plusargs("sram_stuck=%s", wanted) && listed(wanted, path)) begin
       stuck = 1;
       void'($value$plusargs("sram_stuck_addr=%d", stuck_addr));
@@ -100,17 +94,6 @@ module sram_1p_bist_model #(
       void'($value$plusargs("sram_alias_to=%d", alias_to));
       $display("sram model: a write to word %0d also writes word %0d in %s", alias_addr, alias_to, path);
     end
-  end
-
-  // Strip n of the band store holds the even words of slot n/2 when n is
-  // even and its odd words when n is odd, at address w >> 1. Any read at or
-  // past the line's last word gets an older line's pixels, so no stream or
-  // correlator read may address one.
-  always @(posedge A_CLK) begin
-    if (strip >= 0 && strait_brf_tb_pkg::line_words > 0 && !A_BIST_EN && A_MEN && !A_WEN && A_REN
-        && 2 * int'(A_ADDR) + strip % 2 >= strait_brf_tb_pkg::line_words)
-      $error("%s reads word %0d of a band line of %0d words", path, 2 * int'(A_ADDR) + strip % 2,
-             strait_brf_tb_pkg::line_words);
   end
 
   function automatic logic [WIDTH-1:0] stored(int address, logic [WIDTH-1:0] word);

@@ -42,11 +42,10 @@ module brf_corr_tb;
   logic [15:0] frame_count;
   logic band_done;
   logic [6:0] band_done_band;
-  logic [2:0] band_done_slot;
+  logic [11:0] band_done_base;
 
   logic corr_rd_req;
-  logic [2:0] corr_rd_slot;
-  logic [8:0] corr_rd_word;
+  logic [11:0] corr_rd_addr;
   logic corr_rd_gnt;
   logic corr_rd_valid;
   logic [23:0] corr_rd_data;
@@ -101,14 +100,13 @@ module brf_corr_tb;
     .frame_count(frame_count),
     .band_done(band_done),
     .band_done_band(band_done_band),
-    .band_done_slot(band_done_slot),
+    .band_done_base(band_done_base),
     .refit_enable(1'(refit_enable_value)),
     .ref_band(1'(ref_band_value)),
     .refit_stride(4'(stride)),
     .peak_threshold(16'(threshold)),
     .corr_rd_req(corr_rd_req),
-    .corr_rd_slot(corr_rd_slot),
-    .corr_rd_word(corr_rd_word),
+    .corr_rd_addr(corr_rd_addr),
     .corr_rd_gnt(corr_rd_gnt),
     .corr_rd_valid(corr_rd_valid),
     .corr_rd_data(corr_rd_data),
@@ -193,7 +191,12 @@ module brf_corr_tb;
   int wr_frame;
   int cycle = 0;
   logic streaming;
-  logic [23:0] store [5][512];
+  // ring of 2560 words, ten a row, with line n at word 512 * (n mod 5)
+  logic [23:0] store [2560];
+
+  function automatic logic [11:0] ring_address(int word);
+    return {8'(word / 10), 4'(word % 10)};
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -206,7 +209,7 @@ module brf_corr_tb;
       frame_count <= '0;
       band_done <= 1'b0;
       band_done_band <= '0;
-      band_done_slot <= '0;
+      band_done_base <= '0;
       stream_frame <= restart_frame;
       stream_band <= 0;
       stream_word <= 0;
@@ -217,11 +220,11 @@ module brf_corr_tb;
       frame_start <= 1'b0;
       band_done <= 1'b0;
       if (wr_valid) begin
-        store[line_counter % 5][wr_word] <= wr_data;
+        store[(line_counter % 5) * 512 + 32'(wr_word)] <= wr_data;
         if (32'(wr_word) == length / 2 - 1) begin
           band_done <= 1'b1;
           band_done_band <= wr_band;
-          band_done_slot <= 3'(line_counter % 5);
+          band_done_base <= ring_address((line_counter % 5) * 512);
           band_done_frame <= wr_frame;
           line_counter <= line_counter + 1;
         end
@@ -278,7 +281,7 @@ module brf_corr_tb;
     store_ok <= (store_random % 100) < store_grant;
     read_valid_pipe <= rst_n ? {read_valid_pipe[0], corr_rd_gnt} : 2'b00;
     read_pipe[1] <= read_pipe[0];
-    read_pipe[0] <= store[corr_rd_slot][corr_rd_word];
+    read_pipe[0] <= store[32'(corr_rd_addr[11:4]) * 10 + 32'(corr_rd_addr[3:0])];
   end
 
   // coefficient port behind the warp evaluator
