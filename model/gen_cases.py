@@ -82,6 +82,55 @@ def generate(name, scene, frames, registers, coef, cuts=None):
     return model
 
 
+# groups lists (length, bands, frames) in sending order; frames.hex gives each frame's geometry
+def generate_mixed(name, groups, seed, coef):
+    registers = chip.Registers(line_length=groups[0][0], band_count=max(g[1] for g in groups),
+                               refit_enable=0, peak_threshold=DEFAULT_THRESHOLD)
+    model = chip.Chip(registers, coef)
+    sensor = []
+    output = []
+    geometry = []
+    for index, (length, bands, frames) in enumerate(groups):
+        scene = Scene(length, bands, seed=seed + index)
+        registers.line_length = length
+        registers.band_count = bands
+        for f in range(frames):
+            frame = scene.frame(f)
+            sensor.extend(chip.frame_pairs(frame))
+            output.extend(model.run_frame(frame))
+            geometry.append((length << 8) | bands)
+
+    coef_bands = max(g[1] for g in groups)
+    params = [
+        groups[0][0],
+        coef_bands,
+        len(geometry),
+        0,
+        0,
+        registers.refit_stride,
+        registers.refit_smooth,
+        registers.peak_threshold & 0xFFFF,
+        registers.scale1,
+        registers.scale2,
+        model.refit_count,
+        len(sensor),
+        len(output),
+        2 * coef_bands,
+        len(geometry),
+    ]
+
+    folder = CASES / name
+    folder.mkdir(parents=True, exist_ok=True)
+    write_hex(folder / "params.hex", params, 8)
+    write_hex(folder / "frames.hex", geometry, 8)
+    write_hex(folder / "coef.hex", coef[:2 * coef_bands], 16)
+    write_hex(folder / "sens.hex", sensor, 7)
+    write_hex(folder / "out.hex", output, 7)
+    write_hex(folder / "coef_end.hex", model.coef[:2 * coef_bands], 16)
+    print(f"{name}: {len(geometry)} frames, {len(sensor)} sensor pairs, {len(output)} output words")
+    return model
+
+
 def refit_registers(length, bands, **fields):
     scale1, scale2 = scale_registers(length)
     fields.setdefault("peak_threshold", DEFAULT_THRESHOLD)
@@ -144,6 +193,11 @@ def main():
     registers = chip.Registers(line_length=64, band_count=8, refit_enable=0,
                                peak_threshold=DEFAULT_THRESHOLD)
     generate("cuts", scene, 14, registers, scene.true_coef())
+
+    # frames that follow a longer one at once, refit off
+    coef = Scene(1024, 128, seed=109).true_coef()
+    groups = [(1024, 8, 1), (64, 8, 8), (360, 24, 1), (92, 20, 1), (1024, 128, 1), (128, 128, 1)]
+    generate_mixed("geometry", groups, 110, coef)
 
 
 if __name__ == "__main__":

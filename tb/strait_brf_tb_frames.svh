@@ -18,11 +18,44 @@ task automatic cut_by_next_frame(int cut, int count);
   expect_limit[expectation] = (last_pair + 1) * line_length / 2;
 endtask
 
+// Sends frames first to last of the geometry case back to back, and writes the geometry of
+// each later frame while the frame before it streams, 600 pairs in.
+task automatic send_at_once(int first, int last);
+  int serial;
+  spi_write(REG_LINE_LENGTH, 16'(frame_length[first]));
+  spi_write(REG_BAND_COUNT, 16'(frame_bands[first]));
+  for (int f = first; f <= last; f++) begin
+    serial = plan_frame(f);
+    if (f < last && (frame_length[f + 1] != frame_length[f] || frame_bands[f + 1] != frame_bands[f])) begin
+      wait_position(serial, 600);
+      if (frame_length[f + 1] != frame_length[f]) spi_write(REG_LINE_LENGTH, 16'(frame_length[f + 1]));
+      if (frame_bands[f + 1] != frame_bands[f]) spi_write(REG_BAND_COUNT, 16'(frame_bands[f + 1]));
+      if (position_in(serial) < 0) fail($sformatf("the geometry of frame %0d was written after its start", f + 1));
+    end
+  end
+  wait_sent();
+endtask
+
+// A frame with a line half as long as the frame before it, or shorter, waits in the store
+// while that frame drains, and several short frames can arrive meanwhile.
+task automatic run_frame_geometry();
+  start_case("geometry", 1);
+  start_imaging(0);
+  send_at_once(0, 8);
+  send_at_once(9, 10);
+  send_at_once(11, 12);
+  wait_output_done();
+  spi_expect(REG_FRAME_COUNT, 16'(frames), "FRAME_COUNT after the geometry frames");
+  spi_expect(REG_FRAME_ERRORS, 16'h0000, "FRAME_ERRORS after the geometry frames");
+  spi_expect(REG_DROP_COUNT, 16'h0000, "DROP_COUNT after the geometry frames");
+  spi_expect(REG_STATUS, 16'h0000, "STATUS after the geometry frames");
+endtask
+
 // The cuts fall in bands 5 to 7 of the 64 x 8 frame, where band b, word w
 // is pair 32*b + w, so a pair of the cut frame is starting or running.
 task automatic run_frame_starts();
   int cuts [$] = '{192, 207, 239, 255, 160, 175, 224};
-  watchdog_ns = 0.5e6;
+  watchdog_ns = 3.5e6;
   start_case("cuts");
   if (frames != 2 * cuts.size()) fail($sformatf("the cuts case has %0d frames, not %0d", frames, 2 * cuts.size()));
   start_imaging(0);
@@ -33,4 +66,6 @@ task automatic run_frame_starts();
   spi_expect(REG_FRAME_ERRORS, 16'(cuts.size()), "FRAME_ERRORS after the cut frames");
   spi_expect(REG_DROP_COUNT, 16'h0000, "DROP_COUNT after the cut frames");
   spi_expect(REG_STATUS, 16'h0000, "STATUS after the cut frames");
+  wait_output_done();
+  run_frame_geometry();
 endtask
