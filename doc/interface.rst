@@ -798,10 +798,11 @@ Requests that meet on one resource
      - Served. The coefficient port runs on the chip reset alone.
    * - Store strip
      - receiver write, lane stream read, correlator read
-     - The write wins. A stream read lost to the write is retried within
-       the window's lead. Correlator reads take cycles with no other request
-       on the strip, and their data follows exactly 2 cycles after the
-       grant. No correlator read is granted while the pipeline is in reset.
+     - The write wins, then the lane streams in line order. A stream read
+       lost to the write is retried within the window's lead. Correlator
+       reads take cycles with no other request on the strip, and their data
+       follows exactly 2 cycles after the grant. No correlator read is
+       granted while the pipeline is in reset.
    * - Band line
      - correlator copy and reference reads against the overwrite of the
        line

@@ -35,8 +35,9 @@ Units
    * - Band store
      - ``brf_store``
      - ``clk``
-     - Ten 256x32 strips holding five band lines, the line counter, the pair
-       schedule, four read streams and the correlator's read port
+     - Ten 256x32 strips holding the band lines in one ring, the queue of
+       waiting frames, the pair schedule, four read streams and the
+       correlator's read port
    * - Warp evaluator
      - ``brf_warp``
      - ``clk``
@@ -153,24 +154,36 @@ Framing rules:
 Band store
 ----------
 
-Band lines are held in five line slots. A line counter, cleared only by a
-pipeline reset, selects the slot of each new band line and runs on across
-frames, so the next frame's band 0 goes to the slot after the previous
-frame's last band. Slot ``s`` uses strip ``2s`` for even words and strip
-``2s+1`` for odd words, at strip address ``w >> 1``. Bits 31:24 are written as
-zero.
+The ten strips form one ring of 2,560 words. Ring word ``a`` is held in
+strip ``a mod 10`` at strip address ``a / 10``, and bits 31:24 are written as
+zero. The receiver writes each frame's band lines one after another, from
+where the previous frame ended. Line ``n`` of a frame starts at ring word
+``base + n * P``, where the pitch ``P = 10 * q + 2`` with
+``q = ceil((L/2 - 2) / 10)`` is the shortest length of at least ``L/2`` words
+that leaves 2 when divided by 10 (``P`` is 512 at ``L = 1024`` and 32 at
+``L = 64``). A pipeline reset starts the write at ring word 0.
 
 Binned pair ``k`` (bands ``2k`` and ``2k+1``) needs band lines ``2k-1`` to
 ``2k+2``, where a band below 0 is replaced by band 0 and a band above
 ``NB-1`` by band ``NB-1``. Pair ``k`` starts when band ``min(2k+2, NB-1)`` is
 complete and pair ``k-1`` has read its last word. Its four lines are
 streamed in pixel order into a register window per line, at half a word per
-cycle each, so every strip is read at most once in four cycles. The only
-request that can meet a stream on one strip is the write of the line that
-band ``2k+4`` overwrites; the write wins and the window's lead absorbs the
-lost read. Correlator reads take free strip cycles at the lowest priority.
-An early ``sens_sof`` stops the abandoned frame's pair and its four streams
-in the cycle that the new frame is adopted.
+cycle each. Because the lines start two strips apart, the four streams of a
+pair want four different strips in any cycle in which they are in step.
+Each strip serves the write first, then the streams in line order, then the
+correlator. The write takes one strip in two consecutive cycles only when a
+line ends nine words short of its pitch, so a stream read that it displaces
+is served within two cycles, inside the window's lead of two words. The
+write always trails the oldest word that a pair still has to read (see
+Budgets, Band store).
+
+A frame that starts while the pairs still read an earlier frame waits in a
+queue of eight frames, which holds each frame's base, ``L`` and ``NB``. Its
+pairs start after the last pair of the frame before it. An early
+``sens_sof`` that abandons a waiting frame replaces it in the queue with the
+new frame, so nothing of the abandoned frame is output. An early
+``sens_sof`` that abandons the frame whose pairs run stops that frame's pair
+and its four streams in the cycle that the new frame is adopted.
 
 Warp evaluator
 --------------
@@ -1225,12 +1238,60 @@ after the last input pixel.
      - about 1,420 cycles
      - derivation
    * - Same, measured
-     - 1,405 cycles
+     - 1,407 cycles
      - bench run ``workload`` (``FIGURE drain_cycles``), imaging unit
        simulation
    * - Limit
-     - 2,100 cycles, 695 to spare
+     - 2,100 cycles, 693 to spare
      - the specification's
+
+Band store
+~~~~~~~~~~
+
+A pair takes ``L + o`` cycles, where ``o`` is about 10 cycles of start,
+priming and tail. The ring must hold every word from the oldest word that a
+pair still has to read up to the write. Within a frame this span is largest
+when pair ``k`` ends, ``4P + 0.75 * (L + o) - L/2`` words, because the pair
+started when the write reached line ``2k+3``.
+
+A frame may follow a longer frame ``A`` at once. ``A``'s last pair starts when
+its second last pair ends, ``L_A/3 + o`` cycles after ``A``'s last word is
+stored, and ends ``4 * L_A/3 + 2o`` cycles after it. The frames that follow
+write 0.75 words a cycle meanwhile, whatever their geometry, and their
+pitch takes at most 1.27 times their words in the ring (``L = 66``, 42 words
+for 33). The span is largest when ``A``'s second last pair ends,
+``5 * P_A - L_A/2 + 1.27 * 0.75 * (L_A/3 + o)`` words. The frames that waited
+then leave a backlog, which each of their pairs reduces by ``L/3 - o``
+cycles, about 11 at ``L = 64``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Ring span within a frame, ``L = 1024``
+     - 2,312 words
+     - derivation
+   * - Ring span after a frame of 1,006 to 1,024 pixels, any frames after it
+     - at most 2,390 words
+     - derivation
+   * - Limit
+     - 2,560 words, 170 to spare
+     - ring size
+   * - Frames waiting, a 1024-pixel frame followed by 64 x 8 frames
+     - 5 (one every 341 cycles during the 1,385-cycle drain)
+     - derivation
+   * - Limit
+     - 8 frames
+     - queue size
+   * - Last input pixel to last binned pixel of a frame that waited
+     - at most ``4 * L_A/3 + 2o`` plus the pipeline, about 1,440 cycles
+     - derivation
+   * - ``L`` = 1024 x 8 then eight 64 x 8 frames, 360 x 24 then 92 x 20,
+       1024 x 128 then 128 x 128, each at once
+     - every output word matches the model
+     - bench run ``frame_starts``
 
 Correlator
 ~~~~~~~~~~
@@ -1279,9 +1340,10 @@ and leaves 37. Because a band gives up the copy area while its own loads run,
 the next selected band is refused only if the previous one has not started
 when it completes.
 
-A band line is overwritten from its first pixel ``4 * L / 1.5`` cycles after
-it is complete, and the overwrite then advances 1.5 pixels a cycle. Two
-readers must finish ahead of it.
+A band line is overwritten from its first pixel ``(2560 - P) / 0.75``
+cycles after it is complete, whatever the geometry of the frames after it,
+and the overwrite then advances 1.5 pixels a cycle. Two readers must finish
+ahead of it.
 
 .. list-table::
    :header-rows: 1
@@ -1292,7 +1354,7 @@ readers must finish ahead of it.
      - Source
    * - Overwrite of the first pixel after completion
      - 2,731 cycles
-     - 2,048 cycles
+     - 2,891 cycles
      - derivation
    * - Copy of a measured band's windows (192 store reads), started at
        completion when the copy area is free
@@ -1641,3 +1703,20 @@ a failing test.
      - bench run ``frame_starts`` (seven cuts in bands 5 to 7, each followed
        by a whole frame, and the frame counters), every bench run, coverage
        and mutants
+   * - ``brf_store`` packs the band lines into one ring of the ten strips at
+       a pitch of ``10q + 2`` words, in place of one line per slot, and keeps
+       frames that start while an earlier frame is read in a queue of eight.
+       Streams and the correlator address the ring by row and strip, and the
+       correlator names a line by its ring base.
+     - A frame whose line was about half as long as the previous frame's, or
+       shorter, corrupted data when it followed at once. After 1024 x 8, a
+       64 x 8 frame overwrote band 5 of the first frame's last pair (binned
+       band 3 wrong from word 0), and after 360 x 24 a 92 x 20 frame
+       overwrote its own bands 0 and 1 before its first pair read them. Five
+       slots cannot hold the longer frame's last lines and the 1,040 words
+       written while it drains, and a string of 64 x 8 frames after a
+       1024-pixel frame failed ``a_one_frame_ahead``.
+     - bench run ``frame_starts`` (case ``geometry``: 1024 x 8 then eight
+       64 x 8 frames, 360 x 24 then 92 x 20, 1024 x 128 then 128 x 128, the
+       geometry written while the frame before streams), every bench run,
+       correlator unit simulation, coverage and mutants
