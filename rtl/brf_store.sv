@@ -385,8 +385,8 @@ module brf_store (
     end else begin : g_later
       assign stream_blocked[j] = stream_blocked[j-1] | stream_wants[j-1];
     end
-    assign stream_gnt[j] = stream_req[j] & ~|(stream_onehot[j] & stream_blocked[j]);
-    assign stream_taken[j] = stream_gnt[j] ? stream_onehot[j] : '0;
+    assign stream_taken[j] = stream_wants[j] & ~stream_blocked[j];
+    assign stream_gnt[j] = |stream_taken[j];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
