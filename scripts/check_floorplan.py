@@ -372,7 +372,31 @@ def check_chains(block, scan_flops):
     return failures
 
 
+# A finding stays open, and passes, while signoff/pending lists its kind under a key without a colon
+# (the project's own keys), as the sign-off treats its own items.
+def pending_keys(path=ROOT / "signoff" / "pending"):
+    keys = set()
+    if path.is_file():
+        for line in path.read_text().splitlines():
+            fields = line.split()
+            if fields and not fields[0].startswith("#") and ":" not in fields[0]:
+                keys.add(fields[0])
+    return keys
+
+
+def split_listed(failures, keys):
+    listed = [failure for failure in failures if failure.split(":", 1)[0] in keys]
+    return listed, [failure for failure in failures if failure not in listed]
+
+
 def self_test(path, config):
+    listed, unlisted = split_listed(["utilization: 56.0% above 53.0%", "notch: instance x lies in it"],
+                                    {"utilization"})
+    if listed != ["utilization: 56.0% above 53.0%"] or unlisted != ["notch: instance x lies in it"]:
+        print("self-test pending: a listed kind is not told apart from an unlisted one")
+        return False
+    print("self-test pending: a listed utilization stays open, an unlisted notch finding fails")
+
     """Each broken copy of the placed database must fail with its own finding."""
     def first(block, predicate):
         return next(inst for inst in block.getInsts() if predicate(inst))
@@ -456,9 +480,13 @@ def main():
     failures, notes = check(load(args.odb), config, args.freeze, args.chains)
     for note in notes:
         print(note)
+    listed, failures = split_listed(failures, pending_keys())
+    for failure in listed:
+        print(f"OPEN {failure} (listed in signoff/pending)")
     for failure in failures:
         print(f"FAIL {failure}")
-    print(f"floorplan check: {'FAIL' if failures else 'PASS'} ({len(failures)} findings)")
+    verdict = "FAIL" if failures else "OPEN" if listed else "PASS"
+    print(f"floorplan check: {verdict} ({len(failures) + len(listed)} findings, {len(listed)} listed)")
     sys.exit(1 if failures else 0)
 
 

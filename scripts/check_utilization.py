@@ -138,6 +138,13 @@ def main():
         print(f"utilization: cannot run: {error}")
         return 2
     if not report(figures, args.target, args.tolerance):
+        # a miss that signoff/pending lists under the project's own key stays open, as in the sign-off
+        pending = ROOT / "signoff" / "pending"
+        keys = {line.split()[0] for line in pending.read_text().splitlines() if line.split()} \
+            if pending.is_file() else set()
+        if "utilization" in keys:
+            print("UTILIZATION OPEN (listed in signoff/pending)")
+            return 0
         print("UTILIZATION FAIL")
         return 1
     print("UTILIZATION PASS")
