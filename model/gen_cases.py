@@ -38,12 +38,15 @@ def write_hex(path, values, digits):
 
 
 # cuts maps a frame to its chip.Cut; the case then lists the pairs sent of each frame
-def generate(name, scene, frames, registers, coef, cuts=None):
+# refit_from is the first frame that starts with CTRL.refit_enable set
+def generate(name, scene, frames, registers, coef, cuts=None, refit_from=0):
     cuts = cuts or {}
     model = chip.Chip(registers, coef)
     sensor = []
     output = []
+    refit_enable = registers.refit_enable
     for index in range(frames):
+        registers.refit_enable = refit_enable if index >= refit_from else 0
         frame = scene.frame(index)
         sensor.extend(chip.frame_pairs(frame))
         output.extend(model.run_frame(frame, cuts.get(index)))
@@ -102,10 +105,11 @@ def main():
                                peak_threshold=DEFAULT_THRESHOLD)
     generate("short", scene, 4, registers, scene.true_coef())
 
-    # shortest line with refit
+    # shortest line with refit, switched on while frame 0 streams
     scene = Scene(768, 32, seed=103)
     coef = offset_coef(scene.true_coef(), 3, 1.0, 0.1)
-    generate("refit_short", scene, 8, refit_registers(768, 32, refit_stride=7, refit_smooth=0), coef)
+    generate("refit_short", scene, 8, refit_registers(768, 32, refit_stride=7, refit_smooth=0), coef,
+             refit_from=1)
 
     # zero start
     scene = Scene(1024, 128, seed=104)

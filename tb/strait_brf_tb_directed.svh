@@ -309,12 +309,16 @@ task automatic run_resets();
   plan.delete();
 endtask
 
-// coefficient traffic meeting refit and warp in the last frame
+// Refit is switched on while frame 0 streams, so the correlator's clock
+// first starts for frame 1's reference band, with no band copy beside it to
+// slow its load. Coefficient traffic then meets refit and warp in the last
+// frame.
 task automatic run_refit_short();
   int last;
   int stride;
   int race_band;
   int quiet_band;
+  int first;
   int serial;
   int read_band;
   logic [63:0] race_value;
@@ -331,9 +335,12 @@ task automatic run_refit_short();
   race_value = coef_end[2 * race_band] ^ 64'h0000_1000_0040_0001;
   quiet_value = coef_end[2 * quiet_band] ^ 64'h0000_2000_0080_0002;
 
-  start_imaging(params[3][0]);
-  for (int f = 0; f < last; f++) void'(plan_frame(f));
+  start_imaging(0);
+  first = plan_frame(0);
+  for (int f = 1; f < last; f++) void'(plan_frame(f));
   serial = plan_frame(last);
+  wait_position(first, 1);
+  spi_write(REG_CTRL, imaging_ctrl(1));
 
   // Reads while the first measured bands of the frame are refit. The words
   // of a band that this frame does not measure already hold their final value.
