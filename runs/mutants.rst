@@ -184,3 +184,105 @@ on that netlist in 367 s with the changed model; its item on the final
 netlist could not run, because run signoff-9 had no final database. Whether
 the model finds the strips in the flattened netlist's instance names, so
 that the check is armed there, was not looked at.
+
+Fourth pass
+-----------
+
+``make function JOBS=4`` on commit 579a4b0, after the correlator and refit
+learned to drop an abandoned frame's work, caught 26 of 30 over all modules
+and 17 of 20 in control logic. The survivors were mutants 1, 2, 3 and 28, and
+99, 100 and 102. The control mutants are numbered one lower than in the third
+pass, so mutant 99 (``capture`` inverted in the load of ``current_length``)
+is that pass's survivor 100, and the mutant that run ``handover`` caught in
+the first pass is now 98. Mutant 2 is the same ``columns_frame[10]`` mutant
+as before. No survivor is new.
+
+Mutant 102 leaves ``busy`` of the cross-power unit out of reset. When it is
+high at the end of a reset (its power-up state, or a reset during a
+cross-power phase), the unit runs an 82-cycle pass of its own once the
+correlator's datapath clock starts, and the shared multiplier takes the
+unit's operands instead of the butterfly's for as long as ``busy`` is set. In
+every run the first task after reset was frame 0's reference band, whose
+load ran beside band 0's copy and took about 140 cycles, so that pass ended
+inside the load. Run ``refit_short`` now switches refit on while frame 0
+streams, and the case's model starts refit with frame 1. Frame 1's reference
+load then ends after 70 cycles, the first butterflies take wrong products,
+and the run fails from the all-ones start of the mutant runs::
+
+  ERROR at 624337.5 ns: frame 2 (case frame 2) binned band 0 pixel 2: expected 7bb 6b8 sof 0, got 7b0 6c1 sof 0
+
+The case's end coefficients are unchanged, and frames 3 and 4 still measure
+band 31 before the next reference band. The other survivors were rebuilt,
+and none changes what the pads show within the specification:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no test sees it
+   * - 1
+     - warp ``fetch_index[1]`` inverted
+     - The four coefficient words are read in the order 2, 1, 0, 3 in four
+       consecutive cycles, with the same addresses and load targets, and no
+       other request can take the port between them.
+   * - 2
+     - ``columns_frame[10]`` stuck at 1 in the expiry of a column set
+     - Differs only for a band of the sampling frame after its last band, or
+       of the frame 1024 later. The set is cleared before either, by its third
+       job, at band ``NB - 2`` of the next frame, or when that frame is
+       abandoned.
+   * - 3
+     - Booth digit -2 lost in the top row of the imaginary product tree
+     - Needs a multiplier operand of -24577 or less. Twiddles stay within
+       ±16384, and reference spectra within ±23170 because every transform
+       stage halves. Larger operands (down to -32365 in run ``ref1``) occur
+       only in the two priming cycles of a cross-power pass, whose products
+       carry no tag and are dropped.
+   * - 28
+     - ``even_pixel`` also loaded in odd bands
+     - Every odd band of a sampling frame follows the even band of the same
+       frame, which loads all five columns again before the odd band reads
+       them.
+   * - 99
+     - ``current_length`` loaded in every cycle but the capture
+     - ``frm_length`` changes only when a frame starts, so the length arrives
+       one cycle early. The window and column units change in the cycle after
+       the capture, when no band completes and the first sampled word is at
+       least 38 words away.
+   * - 100
+     - BIST ``step`` starts at 2
+     - Element 0 writes address 0 three times with the same background, so
+       a run ends two cycles later. The specification gives no BIST duration,
+       so a test would have to fix the design's own cycle count and the
+       latency of both SPI crossings.
+
+``make function JOBS=4`` with the changed run gives::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  bench        17 of 17 items passed, 88 s
+  PASS  coverage     3 of 3 items passed, 88 s
+  PASS  mutants      2 of 2 items passed, 474 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before (579a4b0)
+     - After
+     - Bar
+   * - all modules
+     - 26 of 30
+     - 26 of 30
+     - 26
+   * - control logic
+     - 17 of 20
+     - 18 of 20
+     - 14
+
+The runs took 26.0 s of simulation together, and run ``refit_short`` 3.4 s
+of it. Coverage reads 97.8% of lines and 96.5% of branches, and the bench
+figures are unchanged (87,381 frame cycles, 1,405 drain cycles, 26 bands
+refit). From a zero start mutant 102 changes nothing unless a reset comes
+during a cross-power phase, which no run arranges.
