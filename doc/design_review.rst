@@ -25,12 +25,14 @@ floorplan rework, blocks sign-off as planned.
        band 0 lands in band 125's slot while pair 63 still reads it, so
        binned band 63 is wrong wherever smile is negative.
      - blocks tape-out
-     - A line counter that runs across frames and is cleared only by a
-       pipeline reset selects the slot.
+     - The band lines lie in one ring of the ten strips, and the write
+       trails the oldest word that a pair still has to read (specification,
+       Band store).
      - Bench run ``workload``: three back-to-back full-rate frames whose
        smile is negative at the last bands, binned band 63 compared with the
        model. Every output word and the coefficient words read back match.
-       Passes.
+       Bench run ``frame_starts``, case ``geometry``: shorter frames at once
+       after longer ones. Both pass.
    * - DR-2
      - One complex sample per scratch word makes a transform 768 port cycles
        and a band about 9,000, so only 7 to 8 bands a frame are refit and

@@ -1,0 +1,57 @@
+Signoff-17: the mended RTL from synthesis
+=========================================
+
+``make signoff JOBS=12 SIGNOFF_ARGS=--record`` from a fresh clone at commit
+57f62a4, moved to 4d9b369 (the utilization row and its checks, a run record)
+after the tree stage. The RTL carries the five mends of this round: the band
+store's ring of strips and frame queue, the store's stop of a cut pair's
+streams, the correlator's and refit's drop of an abandoned frame's work, the
+output port's registers on the core reset alone, and the SPI registers held
+in reset until the next falling ``spi_cs_n`` (with the constraints of
+runs/spi-clock-1.rst).
+
+Synthesis and placement
+-----------------------
+
+Synthesis gives 140,721 cells with 13 SRAMs and 82 pads (9,015 scan flops
+after placement). The band store's ring adds about 2,950 cells and 440 flops
+to the RTL of signoff-15. The unstitched placement fills 55.7% of the L, over
+the 53% +- 2 at RTL freeze, because the L keeps its freeze size (the die is
+held to the specification's area). The miss stands in signoff/pending under
+``utilization``.
+
+Tree stage and global route
+---------------------------
+
+.. code-block:: text
+
+   scene check group worst_ns tns_ns failing
+   slow   max  clk            0.194      0.000      0
+   slow   max  all           -0.419     -0.419
+   fast   min  all            0.037      0.000
+
+The tree stage meets the +0.15 ns target at slow (the -0.419 ns is recovery
+from the core reset synchronizer into ``u_clkrst.out_clk``). Global route
+then reads -3.38 ns at slow with 1,148 failing endpoints before its repair,
+and -0.890 ns with 81 after it (-0.853 ns after the hold session, hold
++0.080 ns). The worst paths all end in the correlator's peak unit
+(``u_peak.numerator`` and ``denominator``) and run through small gates on
+long nets:
+
+.. code-block:: text
+
+   3  0.165  2.453  1.936  6.032 ^ _232024_/Y (sg13g2_o21ai_1)
+   2  0.116  1.082  0.916  9.208 v _232132_/Y (sg13g2_nand2_1)
+   1  0.072  1.895  1.535 12.711 ^ _232288_/Y (sg13g2_nor4_1)
+
+At the tree stage the first of these nets carried 0.041 pF. Its pins span
+6 x 136 um, but the global route lays it on 742 um of wire (598 um on
+Metal5), and the other two take 533 and 338 um for spans of 129 and 151 um.
+Each net has pins above and below the scratch SRAM (``u_scratch_ram``,
+785 x 64 um at y 533 to 597 um). The SRAM blocks Metal1 to Metal4, and
+Metal5 runs horizontally, so no signal layer crosses it vertically and each
+net goes round one end of the macro. The placement's estimate draws the net
+straight across, so neither placement nor the tree stage sees the detour.
+This is the same cause as signoff-15's miss on ``u_peak.numerator`` behind
+an xnor2_1 on 0.101 pF, now with more of the peak unit on both sides of the
+macro.

@@ -78,33 +78,47 @@ typical.
 ## Status
 
 Release 1.0 is cut from run signoff-12 and is not signed off. Its open items
-stand in signoff/pending with their figures. Main after the release carries
-the fixes for the two sign-off misses and the loadless clock buffers
-(runs/closure-13-prep.rst) and for the tree stage's setup
-(runs/tree-setup-1.rst). Run signoff-14 carried all of them from the tree
-stage at commit 1bcd6f3: +0.285 ns of setup at slow at the tree stage,
--0.098 ns at global route, and hold met at fast before the eco. It stopped in
-the eco stage's compare, because the antenna round after the eco laid a clock
-trunk of the macro tree 0.76 mm longer than the eco had timed it, and hold on
-`clk` fell to -0.346 ns (runs/signoff-14.rst). Main now lays every trunk
-again along the guides that its last wires followed (runs/trunk-guides.rst),
-and adds the refit's middle term in a cycle of its own
-(runs/refit-sum.rst). Run signoff-15 carries both from synthesis: +0.258 ns
-at slow at the tree stage and -0.300 ns at global route (13 endpoints). It
-was stopped in detailed routing at the end of a session, with the stages
-through global route stamped (runs/signoff-15.rst), and goes on next.
+stand in signoff/pending with their figures.
+
+Main after the release mends five defects at the chip's ports and in the
+frame store, each with a bench test that failed before the mend (the
+specification lists them under Changes since freeze):
+
+- The band store keeps its band lines in one ring of the ten strips, with a
+  queue of up to eight waiting frames, so a frame of any geometry may follow
+  a longer one at once (run `frame_starts`, case `geometry`).
+- A frame abandoned by `sens_sof` stops its cut pair's streams, so
+  `a_stream_owner` holds on legal input (run `frame_starts`, case `cuts`).
+- An abandoned frame's correlator and refit work is dropped when the next
+  frame starts, so it writes no coefficients and holds the engine no longer
+  (run `handover`, case `abandon`).
+- The output port's registers take the core reset alone, so `pipe_reset`
+  changes `out_pix`, `out_valid` and `out_sof` only at a rising `clk_div2`
+  edge (a port timing check at the pins in every run, and run `resets`).
+- The SPI registers stay in reset from `rst_n` until the next falling
+  `spi_cs_n`, so a transfer cut by `rst_n` is ignored to its end. The release
+  register `spi_armed` has a clock of its own, `spi_cs_n`, and the crossing
+  entry for `rst_n` names it (run `resets`; constraints in
+  runs/spi-clock-1.rst).
+
+Run signoff-17 lays out this RTL from synthesis (runs/signoff-17.rst). The
+tree stage meets its +0.15 ns target at slow (+0.194 ns), but global route
+reads -0.853 ns at slow on 81 endpoints, all in the correlator's peak unit,
+whose nets run round the scratch SRAM.
 
 Closed:
 
 - Specification, interface, pad list, integration notes and the review table
   (DR-1 to DR-12 and the second review's cases R2-1 to R2-4, each with its
   test or run).
-- Bit-accurate reference model with 50 tests, and the generator of the
-  bench's seven cases in tests/cases/.
+- Bit-accurate reference model with 58 tests, and the generator of the
+  bench's ten cases in tests/cases/.
 - The whole RTL at full size, frozen; the changes since freeze are listed in
   the specification with their reasons.
-- The top-level bench through the pads (16 items), passing on RTL and on the
-  synthesis and final netlists.
+- The top-level bench through the pads (12 runs, 17 items), passing on the
+  RTL of main. Its runs on the synthesis and final netlists passed on
+  signoff-12's RTL; on main's they come with signoff-17's sign-off.
+- The five mends above, with their tests.
 - Constraints for `func`, `shift` and `bist`, and the flow SDC, with every
   exception matching a path (`exceptions`, `constrained` and `sdc` pass).
 - The flow through GDS as staged targets that rerun when their inputs'
@@ -160,9 +174,12 @@ Open:
   refit's fit registers, behind a nand3_1 on 0.079 pF, and main adds the
   fits' middle term in a cycle of its own (runs/refit-sum.rst); signoff-15,
   with that change, misses on `u_peak.numerator` behind an xnor2_1 on
-  0.101 pF and on a stream buffer (runs/signoff-15.rst). In both, a small
-  gate drives a long wire that the global-route stage's repair does not
-  buffer; buffering such wires before routing was not tried.
+  0.101 pF and on a stream buffer (runs/signoff-15.rst). Signoff-17 misses by
+  -0.853 ns on 81 endpoints of the same unit (runs/signoff-17.rst). Its nets
+  have pins above and below the scratch SRAM, which no signal layer crosses
+  vertically, and the global route takes them round the macro's end (742 um
+  of wire for a span of 136 um), which the placement's estimate does not
+  see. Keeping such logic on one side of the macro was not tried.
 - The eco stage's compare in release 1.0 fails a clock only when its slack
   falls below the lower of its figure before the stage and zero. On main
   after the release it fails a clock whose worst setup or hold gets worse and
@@ -178,8 +195,17 @@ Open:
 - The parabola peak reads about half of a fractional shift on a whitened
   peak, so smile converges to 55 to 70% of its value (specification,
   Measurement accuracy).
-- Mutants over all modules meet the bar with no margin (26 of 30); the four
+- Mutants over all modules meet the bar with no margin (26 of 30); the
   survivors are described in runs/mutants.rst.
+- Utilization: the band store's ring brings the placement to 55.7% of the L,
+  over the 53% +- 2 at RTL freeze. The die is held to the specification's
+  area, so the L keeps its size, and the miss stands in signoff/pending under
+  the project's own key `utilization`; `check-place` and `make utilization`
+  print it as open.
+- The band store's ring and frame queue replace the line counter that fixed
+  DR-1. The new store is tested by the bench (case `geometry` and every run)
+  and its bound is derived in the specification (Budgets, Band store), but
+  the ring bound has no assertion in the RTL.
 - The chain part of `scripts/check_floorplan.py` runs only on a stitched
   database, which no target gives it, and it has no self-test of its own. It
   stopped with a TypeError when it sorted the chain ends; since the fix it
