@@ -194,6 +194,17 @@ def main():
                                peak_threshold=DEFAULT_THRESHOLD)
     generate("cuts", scene, 14, registers, scene.true_coef())
 
+    # Whole frames, each followed by a frame cut after 64 to 95 pairs, before its band 2 is
+    # complete, while it waits for the whole frame to drain. One pass of the sweep sends a number
+    # of pairs that leaves 2 when divided by 3, so over three passes each count meets all three
+    # phases of the sensor clock against the core clock.
+    scene = Scene(64, 8, seed=111, keystone=(-1.5, 1.0, 0.05), smile=(0.6, -0.05))
+    registers = chip.Registers(line_length=64, band_count=8, refit_enable=0,
+                               peak_threshold=DEFAULT_THRESHOLD)
+    counts = list(range(64, 96)) * 3
+    cuts = {2 * i + 1: chip.Cut(count) for i, count in enumerate(counts)}
+    generate("queue", scene, 2 * len(counts) + 1, registers, scene.true_coef(), cuts)
+
     # frames that follow a longer one at once, refit off
     coef = Scene(1024, 128, seed=109).true_coef()
     groups = [(1024, 8, 1), (64, 8, 8), (360, 24, 1), (92, 20, 1), (1024, 128, 1), (128, 128, 1)]

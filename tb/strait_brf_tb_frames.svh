@@ -51,6 +51,32 @@ task automatic run_frame_geometry();
   spi_expect(REG_STATUS, 16'h0000, "STATUS after the geometry frames");
 endtask
 
+// Each odd frame of the case is cut by the next frame's sens_sof while it waits for the whole
+// frame before it to drain, and the cuts sweep the cycle in which that frame's last pair ends.
+// A frame cut before its band 2 is complete starts no binned band, so nothing of it is output.
+task automatic run_queue_cuts();
+  logic [31:0] sent [0:255];
+  int base;
+  base = frames_done;
+  start_case("queue");
+  $readmemh("tests/cases/queue/pairs.hex", sent);
+  if (frames > 256 || frames % 2 == 0) fail($sformatf("the queue case has %0d frames", frames));
+  for (int f = 0; f < frames; f++) begin
+    if (f % 2 == 0 ? sent[f] != frame_pairs : sent[f] >= 3 * line_length / 2)
+      fail($sformatf("frame %0d of the queue case is sent with %0d pairs", f, sent[f]));
+  end
+
+  start_imaging(0);
+  for (int f = 0; f < frames; f++) void'(plan_segment(f, int'(sent[f]), f % 2 == 0, 0));
+  wait_sent();
+  wait_frames(base + (frames + 1) / 2);
+  spi_expect(REG_FRAME_COUNT, 16'(frames), "FRAME_COUNT after the queued cuts");
+  spi_expect(REG_FRAME_ERRORS, 16'(frames / 2), "FRAME_ERRORS after the queued cuts");
+  spi_expect(REG_DROP_COUNT, 16'h0000, "DROP_COUNT after the queued cuts");
+  spi_expect(REG_STATUS, 16'h0000, "STATUS after the queued cuts");
+  wait_output_done();
+endtask
+
 // The cuts fall in bands 5 to 7 of the 64 x 8 frame, where band b, word w
 // is pair 32*b + w, so a pair of the cut frame is starting or running.
 task automatic run_frame_starts();
@@ -68,4 +94,5 @@ task automatic run_frame_starts();
   spi_expect(REG_STATUS, 16'h0000, "STATUS after the cut frames");
   wait_output_done();
   run_frame_geometry();
+  run_queue_cuts();
 endtask
