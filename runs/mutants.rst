@@ -184,3 +184,78 @@ on that netlist in 367 s with the changed model; its item on the final
 netlist could not run, because run signoff-9 had no final database. Whether
 the model finds the strips in the flattened netlist's instance names, so
 that the check is armed there, was not looked at.
+
+Frame queue
+-----------
+
+The band store's ring and frame queue brought two control survivors into the
+draw. ``make function JOBS=4`` on commit 4d9b369 caught 26 of 30 over all
+modules and 15 of 20 in control logic. Both survivors sit in the branch
+``replace_only`` of ``brf_store``, taken when a new frame's first write falls
+in the cycle in which the running frame's last pair ends, with exactly one
+frame waiting and that frame still being written. The new frame abandons the
+waiting one and is adopted at once, and the queue empties.
+
+Mutant 99 reads ``queue_count == 4'd1`` as ``queue_count == 4'd0``. A replace
+needs a frame waiting, so ``replace_only`` never rises. In that cycle the store
+then adopts the abandoned frame from the queue and writes the new frame into
+an entry that is never read, so the abandoned frame is output in place of the
+new one. No run cut a waiting frame in that cycle.
+
+Run ``frame_starts`` now ends with case ``queue``: 97 whole 64 x 8 frames, and
+after each but the last a frame cut by the next ``sens_sof`` after 64 to 95
+pairs. The cut frame waits with bands 0 and 1 complete and band 2 not, so it
+never starts a binned band. The whole frame before it ends its last pair
+about 106 cycles (80 pairs) after the cut frame's first write. The sweep of
+32 cut lengths is sent three times, and one pass sends a number of pairs that
+leaves 2 when divided by 3, so each length meets all three phases of the
+sensor clock against the core clock. A probe bound into ``brf_store`` outside
+the bench saw the cut land in that cycle twice, at 79 pairs in the first pass
+and at 81 in the second, with the same hits for other seeds. In the third
+pass the 4 to 3 ratio of the clocks steps over it. The run expects every
+whole frame exactly and nothing of the cut ones, then ``FRAME_COUNT`` 193 and
+``FRAME_ERRORS`` 96. It passes on the RTL and fails on mutant 99, which puts
+out case frame 31, the cut one, in place of frame 32::
+
+  ERROR at 2569207.5 ns: frame 43 (case frame 32) binned band 0 pixel 0: expected 83b 929 sof 1, got 772 5db sof 1
+  BENCH FAIL: 12 errors, 256 mismatched words
+
+Mutant 90 holds ``replace_only`` at 0 in the queue's replace write, so in the
+same cycle the new frame is also written into entry ``queue_tail - 1``. With
+one frame waiting, that entry is the head, and the cycle moves
+``queue_head`` to ``queue_tail`` and leaves the queue empty. An entry is read
+only while it lies among the ``queue_count`` entries from the head, and an
+entry joins them only through a push, which writes it in the same cycle. The
+extra write therefore lands on an entry that is written again before it is
+next read, and no output can change. The mutant passes case ``queue``. The
+sign-off's proof does not finish on the eight-entry queue, so it stays a
+survivor.
+
+``make function JOBS=4`` with the case gives::
+
+  PASS  bench        17 of 17 items passed, 127 s
+  PASS  coverage     3 of 3 items passed, 135 s
+  PASS  mutants      2 of 2 items passed, 544 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before (4d9b369)
+     - After
+     - Bar
+   * - all modules
+     - 26 of 30
+     - 26 of 30
+     - 26
+   * - control logic
+     - 15 of 20
+     - 16 of 20
+     - 14
+
+Coverage reads 97.8% of lines and 96.5% of branches, and the bench figures
+are unchanged (87,381 frame cycles, 1,407 drain cycles, 26 bands refit). Run
+``frame_starts`` grows from 2 to 3 ms of simulated time, and the runs took
+24.6 s together. The bench cannot see which cut meets the cycle, so a change
+in the pair schedule's timing could move the hits out of the sweep unnoticed.
+The netlist simulations were not run with the new case.
