@@ -265,11 +265,34 @@ and none changes what the pads show within the specification:
   PASS  coverage     3 of 3 items passed, 88 s
   PASS  mutants      2 of 2 items passed, 474 s
 
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before (579a4b0)
+     - After
+     - Bar
+   * - all modules
+     - 26 of 30
+     - 26 of 30
+     - 26
+   * - control logic
+     - 17 of 20
+     - 18 of 20
+     - 14
+
+The runs took 26.0 s of simulation together, and run ``refit_short`` 3.4 s
+of it. Coverage reads 97.8% of lines and 96.5% of branches, and the bench
+figures are unchanged (87,381 frame cycles, 1,405 drain cycles, 26 bands
+refit). From a zero start mutant 102 changes nothing unless a reset comes
+during a cross-power phase, which no run arranges.
+
 Frame queue
 -----------
 
 The band store's ring and frame queue brought two control survivors into the
-draw. ``make function JOBS=4`` on commit 4d9b369 caught 26 of 30 over all
+draw. ``make function JOBS=4`` on commit 4d9b369, before the fourth pass's
+change, caught 26 of 30 over all
 modules and 15 of 20 in control logic. Both survivors sit in the branch
 ``replace_only`` of ``brf_store``, taken when a new frame's first write falls
 in the cycle in which the running frame's last pair ends, with exactly one
@@ -321,8 +344,6 @@ survivor.
    :header-rows: 1
 
    * - Draw
-     - Before (579a4b0)
-
      - Before (4d9b369)
      - After
      - Bar
@@ -331,16 +352,6 @@ survivor.
      - 26 of 30
      - 26
    * - control logic
-     - 17 of 20
-     - 18 of 20
-     - 14
-
-The runs took 26.0 s of simulation together, and run ``refit_short`` 3.4 s
-of it. Coverage reads 97.8% of lines and 96.5% of branches, and the bench
-figures are unchanged (87,381 frame cycles, 1,405 drain cycles, 26 bands
-refit). From a zero start mutant 102 changes nothing unless a reset comes
-during a cross-power phase, which no run arranges.
-
      - 15 of 20
      - 16 of 20
      - 14
@@ -351,3 +362,15 @@ are unchanged (87,381 frame cycles, 1,407 drain cycles, 26 bands refit). Run
 24.6 s together. The bench cannot see which cut meets the cycle, so a change
 in the pair schedule's timing could move the hits out of the sweep unnoticed.
 The netlist simulations were not run with the new case.
+
+Draw on main
+------------
+
+CI's ``make -j2 test JOBS=6`` on commit 456394a, with the ring, both bench
+changes above and the same draw, caught 26 of 30 over all modules and 16 of
+20 in control logic. The survivors are mutants 1, 2, 3 and 28, and 90, 97, 98
+and 101 in control logic. Mutants 97 and 98 are the fourth pass's 99 and 100,
+and 90 is the queue's mutant argued above. Mutant 101 is the fourth pass's
+102, the cross-power unit's ``busy`` out of reset: with the ring store's
+timing, frame 1's reference load in run ``refit_short`` no longer ends inside
+the stray pass, so the run no longer fails on it. It needs a new test.
