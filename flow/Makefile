@@ -86,7 +86,7 @@ CHIP_CONFIG = flow/config.mk flow/chip.mk
 CTS_CONFIG = $(CHIP_CONFIG) flow/cts.mk
 ROUTE_CONFIG = $(CTS_CONFIG) flow/route.mk
 
-.PHONY: stitch cts grt-route grt route-dr route eco final gds run-stitch run-cts run-grt-route run-grt run-route-dr run-route run-eco run-final run-gds
+.PHONY: stitch cts grt-route grt route-dr route eco drc final gds run-stitch run-cts run-grt-route run-grt run-route-dr run-route run-eco run-drc run-final run-gds
 
 stitch: place
 	$(STAGE) stitch --in $(CHIP_CONFIG) flow/stitch.tcl flow/scan_stitch.tcl flow/scan_links.tcl flow/output_registers.tcl \
@@ -132,7 +132,15 @@ eco: route
 	  $(SCAN_RESULTS)/5_3_fillcell.odb $(SCAN_RESULTS)/5_1_grt.sdc \
 	  --out $(SCAN_RESULTS)/5_route.odb $(SCAN_RESULTS)/5_route.sdc -- $(MAKE) -f flow/Makefile run-eco
 
-final: eco
+# The router's last markers after the eco, if any, are mended by one more
+# round on the eco's database (flow/drc_round.tcl). The stage keys on the eco
+# stage's stamp, because it writes 5_route.odb in place for the final stage.
+drc: eco
+	$(STAGE) drc --in flow/eco.mk flow/drc_round.tcl flow/eco_common.tcl flow/clock_ndr.tcl \
+	  build/stamps/eco.sha256 --out $(SCAN_RESULTS)/5_4_eco_out.odb $(SCAN_RESULTS)/5_route.odb \
+	  -- $(MAKE) -f flow/Makefile run-drc
+
+final: drc
 	$(STAGE) final --in $(ROUTE_CONFIG) $(SCAN_RESULTS)/5_route.odb \
 	  --out $(SCAN_RESULTS)/6_final.odb $(SCAN_RESULTS)/6_final.gds -- $(MAKE) -f flow/Makefile run-final
 
@@ -214,12 +222,22 @@ ECO_ROUND = $(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_extract.tcl RUN_LOG_NAME
 
 # the eco route's own antennas, then worst slack against the routed input
 run-eco:
+	rm -f $(SCAN_REPORTS)/eco1_drc.rpt $(SCAN_REPORTS)/5_4_1_antennas_drc.rpt $(SCAN_REPORTS)/5_4_2_antennas_drc.rpt
 	$(call ECO_ROUND,1,5_3_fillcell.odb,5_4_eco.odb)
 	$(call ANTENNA_ROUND,5_4_1,5_4_eco.odb,5_4_eco_antennas_1.odb)
 	$(call ANTENNA_ROUND,5_4_2,5_4_eco_antennas_1.odb,5_route.odb)
 	$(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_compare.tcl RUN_LOG_NAME_STEM=5_4_eco_compare \
 	  BRF_ECO_FINAL=5_route.odb BRF_ECO_DIR=eco1
 	$(SCAN_ORFS) do-5_route.sdc
+
+# the markers of the eco stage's last detailed route
+run-drc:
+	cp $(SCAN_RESULTS)/5_route.odb $(SCAN_RESULTS)/5_4_eco_out.odb
+	markers=$$(ls -t $(SCAN_REPORTS)/5_4_2_antennas_drc.rpt $(SCAN_REPORTS)/5_4_1_antennas_drc.rpt \
+	  $(SCAN_REPORTS)/eco1_drc.rpt 2>/dev/null | head -1); \
+	test -n "$$markers" || { echo "drc: the eco stage left no router report"; exit 1; }; \
+	$(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/drc_round.tcl RUN_LOG_NAME_STEM=5_5_drc \
+	  BRF_DRC_IN=5_4_eco_out.odb BRF_DRC_OUT=5_route.odb BRF_DRC_REPORT=5_5_drc BRF_DRC_MARKERS=$$markers
 
 run-final:
 	$(SCAN_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
