@@ -55,3 +55,45 @@ straight across, so neither placement nor the tree stage sees the detour.
 This is the same cause as signoff-15's miss on ``u_peak.numerator`` behind
 an xnor2_1 on 0.101 pF, now with more of the peak unit on both sides of the
 macro.
+
+Detailed routing and the route stage
+------------------------------------
+
+Detailed routing took 33 minutes at 14 threads (11:53 to 12:26):
+
+.. code-block:: text
+
+   36,410  17,028  15,818  477  40  5  2  2  2  2  2  ...
+
+The last two markers are one short on Metal2 between the trunk
+``sens_clk_core`` and ``u_store.g_strip[8].captured[7]`` at (830.8, 1422.8) um.
+They stayed through both antenna rounds of the route stage (2 nets over the
+ratio, then 0), because every round lays the trunk again along its last
+guides (runs/trunk-guides.rst), so the router never moves it. The eco stage's
+route ended with the same kind of short, against
+``u_store.g_strip[4].captured[7]``. The new stage ``drc`` after the eco takes
+the router's last markers, takes the wires off their nets, lays a trunk among
+them without its old guides and routes again. On a copy of the route stage's
+database it ended at no marker (107, 88, 4, 4, 0) and no net over the antenna
+ratio in 8 minutes. The router's stand-alone check (``drt::check_drc``) was
+tried first and not used: it reported 55 spacing markers on the double-width
+trunks of ``clk_core`` and ``spi_sclk_core`` and missed the short.
+
+Eco stage
+---------
+
+.. code-block:: text
+
+   eco: routed, before repair     worst slack max -0.618   min -0.057
+   eco: after setup repair        worst slack max -0.443   min -0.057
+   eco: after hold repair         worst slack max -0.443   min  0.080
+   clock      setup_before setup_after hold_before hold_after
+   clk            -0.618     -0.593     -0.057      0.049
+   sens_clk        1.153      1.155      0.092      0.094
+   spi_sclk        2.801      2.803      0.155      0.155
+
+The setup repair left three endpoints of ``u_peak.numerator`` short (-0.443 ns
+at slow, the same detoured nets), and 123 hold buffers brought hold to
++0.080 ns. The eco's reports with both corners loaded read -1.81 ns on the
+``out_clk`` output paths, which the flow knows to misread in such a session
+(flow/grt_finish.tcl); its compare reads each clock alone and passed.
