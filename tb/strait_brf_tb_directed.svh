@@ -311,14 +311,18 @@ endtask
 
 // Refit is switched on while frame 0 streams, so the correlator's clock
 // first starts for frame 1's reference band, with no band copy beside it to
-// slow its load. Coefficient traffic then meets refit and warp in the last
-// frame.
+// slow its load. The sensor pauses after that band, so that no write or
+// stream read delays the load's store reads and the forward transform starts
+// about 72 cycles after the clock. A cross-power pass left running by a reset
+// still holds the multiplier then. Coefficient traffic meets refit and warp
+// in the last frame.
 task automatic run_refit_short();
   int last;
   int stride;
   int race_band;
   int quiet_band;
   int first;
+  int paused;
   int serial;
   int read_band;
   logic [63:0] race_value;
@@ -337,10 +341,16 @@ task automatic run_refit_short();
 
   start_imaging(0);
   first = plan_frame(0);
-  for (int f = 1; f < last; f++) void'(plan_frame(f));
+  paused = plan_frame(1);
+  for (int f = 2; f < last; f++) void'(plan_frame(f));
   serial = plan_frame(last);
   wait_position(first, 1);
   spi_write(REG_CTRL, imaging_ctrl(1));
+
+  wait_position(paused, line_length / 2);
+  sens_hold = 1;
+  repeat (160) @(posedge clk);
+  sens_hold = 0;
 
   // Reads while the first measured bands of the frame are refit. The words
   // of a band that this frame does not measure already hold their final value.
