@@ -372,5 +372,48 @@ changes above and the same draw, caught 26 of 30 over all modules and 16 of
 and 101 in control logic. Mutants 97 and 98 are the fourth pass's 99 and 100,
 and 90 is the queue's mutant argued above. Mutant 101 is the fourth pass's
 102, the cross-power unit's ``busy`` out of reset: with the ring store's
-timing, frame 1's reference load in run ``refit_short`` no longer ends inside
-the stray pass, so the run no longer fails on it. It needs a new test.
+timing, band 1's writes take a few of the strip slots that frame 1's
+reference load in run ``refit_short`` needs, its forward transform starts 77
+datapath cycles after the clock, and the first butterflies miss the stray
+pass.
+
+Run ``refit_short`` now holds ``sens_valid`` low for 160 cycles after frame
+1's band 0, the reference band, a pause the specification allows between
+pairs of a frame. No write or stream read meets the load's 64 store reads,
+so the forward transform starts 72 cycles after the clock and overlaps the
+last 10 cycles of the stray pass. The load's length no longer depends on the
+sensor's phase. The mutant still failed with five seeds and with the pause
+begun up to 32 pairs late (transform at cycle 74), and passed with it begun
+40 pairs late (cycle 77). The run passes on the RTL and fails on mutant 101
+from the all-ones start::
+
+  ERROR at 625537.5 ns: frame 2 (case frame 2) binned band 0 pixel 2: expected 7bb 6b8 sof 0, got 7af 6c2 sof 0
+  BENCH FAIL: 16 errors, 9667 mismatched words
+
+``make mutants JOBS=4`` with the pause gives::
+
+  PASS  mutants      2 of 2 items passed, 439 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before (2f7d087)
+     - After
+     - Bar
+   * - all modules
+     - 26 of 30
+     - 26 of 30
+     - 26
+   * - control logic
+     - 16 of 20
+     - 17 of 20
+     - 14
+
+The bench figures are unchanged (87,381 frame cycles, 1,407 drain cycles, 26
+bands refit). The runs took 30.1 s of simulation together on a loaded
+machine, and run ``refit_short`` 3.7 s of it. The margin is small, because a
+load or fetch unit a few cycles slower would end the overlap and let the
+mutant pass unnoticed. From a zero start the mutant still changes nothing
+unless a reset comes during a cross-power phase. Coverage and the netlist
+simulations were not run with the pause.
