@@ -195,11 +195,11 @@ Open:
 - The parabola peak reads about half of a fractional shift on a whitened
   peak, so smile converges to 55 to 70% of its value (specification,
   Measurement accuracy).
-- Mutants over all modules meet the bar with no margin (26 of 30, and 16 of
-  20 in control logic, on commit 456394a). The survivors are described in
-  runs/mutants.rst; mutant 101 (the cross-power unit's `busy` out of reset)
-  changes the output from a start with `busy` high but no run reaches it
-  with the ring store's timing.
+- Mutants over all modules meet the bar with no margin (26 of 30, and 17 of
+  20 in control logic, on commit d7713bc). The survivors are described in
+  runs/mutants.rst. Run `refit_short` catches mutant 101 (the cross-power
+  unit's `busy` out of reset) by a few cycles only, so a slower reference
+  load would let it pass unnoticed.
 - Utilization: the band store's ring brings the placement to 55.7% of the L,
   over the 53% +- 2 at RTL freeze. The die is held to the specification's
   area, so the L keeps its size, and the miss stands in signoff/pending under
