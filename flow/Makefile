@@ -133,10 +133,12 @@ eco: route
 	  --out $(SCAN_RESULTS)/5_route.odb $(SCAN_RESULTS)/5_route.sdc -- $(MAKE) -f flow/Makefile run-eco
 
 # The router's last markers after the eco, if any, are mended by one more
-# round on the eco's database (flow/drc_round.tcl). The stage keys on the eco
-# stage's stamp, because it writes 5_route.odb in place for the final stage.
+# round on the eco's database (flow/drc_round.tcl), and an antenna round
+# follows, because the new wires can break the ratio (three nets in run
+# signoff-17). The stage keys on the eco stage's stamp, because it writes
+# 5_route.odb in place for the final stage.
 drc: eco
-	$(STAGE) drc --in flow/eco.mk flow/drc_round.tcl flow/eco_common.tcl flow/clock_ndr.tcl \
+	$(STAGE) drc --in flow/eco.mk flow/drc_round.tcl flow/antennas.tcl flow/eco_common.tcl flow/clock_ndr.tcl \
 	  build/stamps/eco.sha256 --out $(SCAN_RESULTS)/5_4_eco_out.odb $(SCAN_RESULTS)/5_route.odb \
 	  -- $(MAKE) -f flow/Makefile run-drc
 
@@ -232,12 +234,15 @@ run-eco:
 
 # the markers of the eco stage's last detailed route
 run-drc:
-	cp $(SCAN_RESULTS)/5_route.odb $(SCAN_RESULTS)/5_4_eco_out.odb
+	# 5_route.odb is the eco's own only until this stage has written it once
+	if [ ! -f $(SCAN_RESULTS)/5_4_eco_out.odb ] || [ $(ROOT)/build/stamps/eco.sha256 -nt $(SCAN_RESULTS)/5_4_eco_out.odb ]; then \
+	  cp $(SCAN_RESULTS)/5_route.odb $(SCAN_RESULTS)/5_4_eco_out.odb; fi
 	markers=$$(ls -t $(SCAN_REPORTS)/5_4_2_antennas_drc.rpt $(SCAN_REPORTS)/5_4_1_antennas_drc.rpt \
 	  $(SCAN_REPORTS)/eco1_drc.rpt 2>/dev/null | head -1); \
 	test -n "$$markers" || { echo "drc: the eco stage left no router report"; exit 1; }; \
 	$(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/drc_round.tcl RUN_LOG_NAME_STEM=5_5_drc \
-	  BRF_DRC_IN=5_4_eco_out.odb BRF_DRC_OUT=5_route.odb BRF_DRC_REPORT=5_5_drc BRF_DRC_MARKERS=$$markers
+	  BRF_DRC_IN=5_4_eco_out.odb BRF_DRC_OUT=5_5_drc.odb BRF_DRC_REPORT=5_5_drc BRF_DRC_MARKERS=$$markers
+	$(call ANTENNA_ROUND,5_5_1,5_5_drc.odb,5_route.odb)
 
 run-final:
 	$(SCAN_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

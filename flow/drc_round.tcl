@@ -39,6 +39,8 @@ if { [llength $names] == 0 } {
   exit
 }
 
+# The eco stage leaves its clock nets dont_touch, which would refuse a trunk
+# laid again here the diode that the antenna round after this one gives it.
 set taken 0
 foreach name $names {
   set net [$block findNet $name]
@@ -48,6 +50,7 @@ foreach name $names {
   if { [$net getSigType] in {POWER GROUND} } {
     continue
   }
+  $net setDoNotTouch 0
   if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
     incr taken
