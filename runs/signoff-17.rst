@@ -97,3 +97,23 @@ at slow, the same detoured nets), and 123 hold buffers brought hold to
 +0.080 ns. The eco's reports with both corners loaded read -1.81 ns on the
 ``out_clk`` output paths, which the flow knows to misread in such a session
 (flow/grt_finish.tcl); its compare reads each clock alone and passed.
+
+Router-marker stage
+-------------------
+
+On the eco's database the ``drc`` stage took the wires off ``sens_clk_core``
+and ``u_store.g_strip[4].captured[7]`` and ended with no marker, but with
+three nets over the antenna ratio:
+
+.. code-block:: text
+
+   drc: 2 nets in the router's markers: sens_clk_core {u_core.u_store.g_strip\[4\].captured\[7\]}
+   drc: 0 nets in the router's markers after the round
+   drc: 3 nets over the antenna ratio after the round
+
+The final stage, the GDS and the sign-off below ran on that database. An
+antenna round on a copy of it first stopped at ODB-0373 (the eco leaves its
+clock nets dont_touch, which refused the relaid trunk its diode). With the
+trunk freed, the round ended at no marker (1161, 57, 37, 10, 4, 4, 0) and no
+net over the ratio. The stage now frees the nets that it reroutes and ends
+with that antenna round; no whole run has used it yet.
