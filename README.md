@@ -34,10 +34,12 @@ ports, registers and pads in [doc/interface.rst](doc/interface.rst) and
 
 ## Targets and results
 
-Every figure of the routed chip comes from run signoff-12: `make signoff
-JOBS=12 SIGNOFF_ARGS=--record` at commit a8ea836 (stages of commit
-38313a0's flow), its sign-off run and its project checks, and the release
-targets on the same database (runs/release-1.0.rst).
+The table is release 1.0's. Every figure of the routed chip comes from run
+signoff-12: `make signoff JOBS=12 SIGNOFF_ARGS=--record` at commit a8ea836
+(stages of commit 38313a0's flow), its sign-off run and its project checks,
+and the release targets on the same database (runs/release-1.0.rst). Main's
+RTL has changed since (see Status), and its figures from run signoff-17 are
+in runs/signoff-17.rst and runs/signoff.csv.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -101,10 +103,29 @@ specification lists them under Changes since freeze):
   entry for `rst_n` names it (run `resets`; constraints in
   runs/spi-clock-1.rst).
 
-Run signoff-17 lays out this RTL from synthesis (runs/signoff-17.rst). The
-tree stage meets its +0.15 ns target at slow (+0.194 ns), but global route
-reads -0.853 ns at slow on 81 endpoints, all in the correlator's peak unit,
-whose nets run round the scratch SRAM.
+Run signoff-17 laid out this RTL from synthesis and ran the whole sign-off
+(`make signoff JOBS=12 SIGNOFF_ARGS=--record` from a fresh clone at 57f62a4,
+continued at db3b309 from the router-marker stage; runs/signoff-17.rst). It
+is not signed off. The tree stage met its +0.15 ns target at slow
+(+0.194 ns). Global route read -0.853 ns on 81 endpoints, all in the
+correlator's peak unit, whose nets run round the scratch SRAM, and the eco
+stage left -0.443 ns. The sign-off passed bench, gatesim (24 of 24 on the
+synthesis and final netlists), coverage, mutants, equiv, crossings (with the
+SPI release judged on its new entry), electrical, DRC, IR drop, power and the
+clock-pin slew that release 1.0 missed, and failed on:
+
+- setup at slow in `func` and `bist`: -0.593 ns on 10 endpoints of
+  `u_peak.numerator` and `denominator`;
+- hold in `shift`: -0.950 ns at slow, -0.662 at typical and -0.493 at fast
+  on the chain head from `sens_pix[7]` into `spi_armed`'s scan input, and
+  down to -0.135 ns on `spi_armed`'s own link to the next flop. The flow
+  never timed either, because its SDC clocks `spi_armed` by `spi_cs_n` alone
+  and times nothing into that clock;
+- antennas: three nets, among them `sens_clk_core`, which the new
+  router-marker stage had relaid (the stage now ends with an antenna round).
+
+Those misses stand in signoff/pending with their figures, and the next run
+starts from synthesis, because the flow SDC must change.
 
 Closed:
 
@@ -124,13 +145,18 @@ Closed:
 - The flow through GDS as staged targets that rerun when their inputs'
   content changes, and `make signoff` from a clean checkout to the verdict
   and the project checks.
-- Setup at every corner in every mode on the routed chip (+0.166 ns at slow),
-  with the correlator's peak divider, the column sampler's write data and the
-  lanes' first stage registered for the second closure round (runs/signoff-12.rst).
-- Slew, capacitance and fanout within the limits, DRC and LVS clean, no net
-  over the antenna ratio, no route overflow, static IR drop and supply
-  current density within their limits, clock trunks at twice minimum width,
-  and no signal wire above Metal5.
+- On release 1.0's RTL (run signoff-12): setup at every corner in every mode
+  on the routed chip (+0.166 ns at slow), with the correlator's peak divider,
+  the column sampler's write data and the lanes' first stage registered for
+  the second closure round (runs/signoff-12.rst); slew, capacitance and
+  fanout within the limits, DRC and LVS clean, no net over the antenna
+  ratio, no route overflow, static IR drop and supply current density within
+  their limits, clock trunks at twice minimum width, and no signal wire above
+  Metal5.
+- On main's RTL (run signoff-17): slew, capacitance and fanout, DRC, static
+  IR drop, no route overflow, and the clock-pin slew at typical, whose
+  release-1.0 miss the leaf split by macro side removed. Release 1.0's hold
+  miss in `shift` on the `out_clk` register's scan link no longer shows.
 - The notch: no cell, wire, via or grid shape of the design in it, and its
   fill in the cell `strait_brf_notch_fill` (`make notch`).
 - Netlist simulations of the final netlist: shift through all eight chains
@@ -142,25 +168,18 @@ Closed:
 
 Open:
 
-- Hold in `shift` at the fast corner: -0.019 ns on one scan link, from the
-  `out_clk` register into `u_corr.u_xpow.z_high[59]`'s scan input. The eco
-  stage holds every data net into a clock-tree cell, and this register also
-  drives the forwarded clock's pad, so its hold repair could not buffer the
-  link. Main now gives such links a buffer of their own at the scan stitch;
-  on a copy of signoff-12's eco database the eco's repair then reads
-  +0.080 ns (runs/closure-13-prep.rst). Not yet routed.
-- Clock pin slew at typical: 161.84 ps at `u_store.g_strip[3].captured[14]`,
-  1 of 8,555 clock pins. Its leaf branch was shared with two registers beyond
-  two SRAMs, which no vertical routing layer crosses. Main splits leaves by
-  macro side in the tree stage. Not yet routed.
+- Signoff-17's misses listed in the status above: setup in the peak unit,
+  hold in `shift` at `spi_armed`, and three nets over the antenna ratio.
 - The hand-off read-back check fails on signoff-12's views: two buf_16 clock
   buffers of the tree stage (`clock_spread_21_0` and `_2`) drive nothing, so
   their nets have no wire and no parasitics. Main removes such buffers in the
-  tree stage.
+  tree stage; `make handoff` was not run on signoff-17.
 - The clock trunks are laid afresh in every route after detailed routing.
   Main routes each one again along the guides of its last wires, which kept
   every trunk within 1% of its length in a rerun of signoff-14's last
-  antenna round (runs/trunk-guides.rst); no whole run has used it yet. The
+  antenna round (runs/trunk-guides.rst). In signoff-17 that kept a short of
+  `sens_clk_core` against a store net through every round, which the new
+  router-marker stage after the eco removed by laying the trunk afresh. The
   macro tree's two first-level nets are 2.2 and 2.5 to 3.3 mm long without a
   repeater, so a detour of either moves a leaf by up to 0.5 ns at the fast
   corner; splitting them in the tree stage was not tried.
