@@ -11,8 +11,8 @@ north-east corner kept free for an analog block.
 
 <img src="runs/routed.png" alt="routed layout" width="360">
 
-The picture is the final database of run signoff-12 (drawn by
-`make -f flow/Makefile routed-picture`).
+The picture is the final database of run signoff-17, on main's RTL (drawn
+by `make -f flow/Makefile routed-picture`).
 
 **Release 1.0 is not signed off.** It is tag `release-1.0`, cut from run
 signoff-12, whose stages were built by the flow of commit 38313a0 and whose
