@@ -117,3 +117,51 @@ clock nets dont_touch, which refused the relaid trunk its diode). With the
 trunk freed, the round ended at no marker (1161, 57, 37, 10, 4, 4, 0) and no
 net over the ratio. The stage now frees the nets that it reroutes and ends
 with that antenna round; no whole run has used it yet.
+
+Sign-off
+--------
+
+``signoff run signoff/strait_brf.toml -j 12 --out build/signoff/full
+--record`` on the final database (pending list of commit db3b309):
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed
+   FAIL  antenna      0 of 1 items passed
+   PASS  crossings    15 of 15 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  electrical   28 of 28 items passed
+   FAIL  slack        55 of 60 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   FAIL  clocks       27 of 30 items passed
+   PASS  ir           2 of 2 items passed
+   OPEN  routing      5 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.59285 ns (at least 0), u_core.u_corr.u_peak.which$_DFFE_PN0P_/Q to u_core.u_corr.u_peak.numerator[14]$_DFFE_PN0P_/D; 10 of 19288 endpoints miss
+   fail hold/shift/slow_1p08V_125C: -0.95012 ns (at least 0), sens_pix[7] to u_core.u_clkrst.spi_armed$_DFF_PN0_/SCD; 1 of 28336 endpoints miss
+   fail hold/shift/typ_1p20V_25C: -0.66203 ns (at least 0), sens_pix[7] to u_core.u_clkrst.spi_armed$_DFF_PN0_/SCD; 2 of 28336 endpoints miss
+   fail hold/shift/fast_1p32V_m40C: -0.49292 ns (at least 0), sens_pix[7] to u_core.u_clkrst.spi_armed$_DFF_PN0_/SCD; 2 of 28336 endpoints miss
+   fail nets: 3 nets break an antenna rule: net45581 on Metal4 at u_core.u_strip_8.u_sram/A_DIN[2] (ratio 403.39, at most 200.00), net45505 on Metal4 at u_core.u_strip_8.u_sram/A_DIN[11] (ratio 384.50, at most 200.00), sens_clk_core on Metal5 at u_core.u_clkrst.u_sens_clk_mux.u_mux/A0 (ratio 766.44, at most 200.00)
+   fail pending/slew/func/typ_1p20V_25C: nothing fails under the pending row strait_brf:clocks:slew/func/typ_1p20V_25C: remove the row
+
+The clocks item fails only on release 1.0's three pending rows for clock-pin
+slew at typical, under which nothing fails now; they are removed. The SPI
+crossing from ``rst_n`` passes on its new entry, which names ``spi_armed``.
+
+The shift-mode hold misses are both scan links of ``spi_armed``: the chain
+head from ``sens_pix[7]`` into its scan input, and its own link into
+``u_refit.rf_wdata[48]`` (-0.135 ns at fast). ``spi_armed`` takes ``clk``
+through its multiplexer in ``shift``, on the macro tree's leaf (0.69 ns of
+latency at fast against 1.20 ns for the register tree's leaf of the next
+flop). The flow's SDC creates ``spi_cs_n`` on that multiplexer's output,
+which stops ``clk`` there, and takes every path into ``spi_cs_n`` as false,
+so no hold repair saw either link. The flow SDC must leave ``spi_armed`` on
+``clk`` (creating ``spi_cs_n`` in the sign-off modes alone), which reruns the
+flow from synthesis; that was not done in this session.
+
+Not run on this database: ``make handoff``, ``make antenna-strict``, the IR
+and EM reports under runs/.
