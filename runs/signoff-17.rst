@@ -158,8 +158,10 @@ head from ``sens_pix[7]`` into its scan input, and its own link into
 through its multiplexer in ``shift``, on the macro tree's leaf (0.69 ns of
 latency at fast against 1.20 ns for the register tree's leaf of the next
 flop). The flow's SDC creates ``spi_cs_n`` on that multiplexer's output,
-which stops ``clk`` there, and takes every path into ``spi_cs_n`` as false,
-so no hold repair saw either link. The flow SDC must leave ``spi_armed`` on
+which stops ``clk`` there, and takes every path into ``spi_cs_n`` as false.
+The eco's shift-mode hold sessions read the shift SDC on top of the flow's
+written one, which still creates ``spi_cs_n`` there, so their view read
++0.080 ns at fast with no miss, and no hold repair saw either link. The flow SDC must leave ``spi_armed`` on
 ``clk`` (creating ``spi_cs_n`` in the sign-off modes alone), which reruns the
 flow from synthesis; that was not done in this session.
 
