@@ -124,8 +124,13 @@ clock-pin slew that release 1.0 missed, and failed on:
 - antennas: three nets, among them `sens_clk_core`, which the new
   router-marker stage had relaid (the stage now ends with an antenna round).
 
-Those misses stand in signoff/pending with their figures, and the next run
-starts from synthesis, because the flow SDC must change.
+Those misses stand in signoff/pending with their figures. Main's flow SDC
+now leaves `spi_armed` on `clk`, so the flow's hold repair sees both links
+(-1.122 ns on the chain head on signoff-17's tree-stage database), and the
+router-marker stage ends with an antenna round. Neither has been laid out,
+and the next run starts from synthesis, because the SDC is an input of
+every stage. Keeping the peak unit on one side of the scratch SRAM was not
+tried.
 
 Closed:
 
