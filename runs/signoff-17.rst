@@ -161,9 +161,14 @@ flop). The flow's SDC creates ``spi_cs_n`` on that multiplexer's output,
 which stops ``clk`` there, and takes every path into ``spi_cs_n`` as false.
 The eco's shift-mode hold sessions read the shift SDC on top of the flow's
 written one, which still creates ``spi_cs_n`` there, so their view read
-+0.080 ns at fast with no miss, and no hold repair saw either link. The flow SDC must leave ``spi_armed`` on
-``clk`` (creating ``spi_cs_n`` in the sign-off modes alone), which reruns the
-flow from synthesis; that was not done in this session.
++0.080 ns at fast with no miss, and no hold repair saw either link.
+
+The flow SDC now leaves ``spi_armed`` on ``clk`` and creates ``spi_cs_n`` in
+the sign-off modes alone, and takes every ``clk`` path into an SPI clear as
+false (in ``test_mode`` those clears come from the ``rst_n`` pad). Read on
+this run's tree-stage database, it shows the chain head into ``spi_armed`` at
+-1.122 ns of hold at slow for the repair and the link out of it at
++0.244 ns. No run has laid it out yet.
 
 Not run on this database: ``make handoff``, ``make antenna-strict``, the IR
 and EM reports under runs/.
