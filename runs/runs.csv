@@ -80,3 +80,5 @@ signoff-14,"make signoff at 1bcd6f3 with signoff-13's synthesis, floorplan, plac
 refit-sum,"placement with setup repair of the refit change (c1 summed in its own state, make place at 2 threads), timed with the placement of signoff-12 to signoff-14",0.299,-1.681,0.001,0,,1133238,53.75,"synthesis 63,015 logic cells and 8,556 registers (frozen RTL 63,022 and 8,555); refit fit registers +0.31 to +1.17 ns at slow, refit worst now step_word +0.351 ns (was +0.309 ns on smile_fit) and accumulator +0.418 ns; congestion route 12.09% usage, no overflow; make test passes; not stitched or routed"
 trunk-guides,"antenna round after the eco, and the whole eco stage, on signoff-14's databases with each trunk laid along its last guides (6 threads)",0.185,,0.042,0,0,,,"antenna round: 17 trunks on their last guides, router 1,010 / 29 / 9 / 1 / 0, clknet_1_0_0_clk_core 2,513 to 2,487 um (signoff-14's round: 3,269 um); global-route-stage guides added instead: 30 violations after seven iterations, stopped; eco stage: trunks within 3% of the route stage's lengths, compare clk setup +0.172 to +0.185 ns, hold -0.033 to +0.042 ns, passes; sign-off not read"
 signoff-15,"make signoff from a fresh clone at cde13ee (refit change), moved to 9eafdc0 (trunk guides, route and eco stages only) before the route stage; stopped in detailed route",-0.300,-1.868,-0.059,0,,,,"tree +0.258 ns (0) at slow, hold +0.059 ns at fast; global route -0.300 ns (13: u_peak.numerator/denominator behind an xnor2_1 on 0.101 pF, g_stream[1] buffer[0]), hold -0.059 ns at fast (1 scan link into out_sof_q), no overflow; detailed route 38,081 / 18,110 / 16,959 / 1,153 / 343 / 312 / 302 after iterations 0 to 6, stopped at 03:50 for the session's end"
+signoff-16,"make signoff from fresh clones at 579a4b0, 8407b1e and 77c5de7 (mends of defects 2 to 5, SPI arming clock); stopped at the tree stage or global route each time",0.030,,0.140,,,,,"tree stage: clock on the spi_cs_n port -12.238 ns (recovery into the SPI clears under clk, 40 delay cells on spi_armed's scan input); clock on the port propagated into the clears (nand2_1 on 0.474 pF, 4.37 ns edge) and -7.808 ns in sens_clk; clock on the multiplexer's output: clk +0.030 ns, all -0.470 ns (core reset recovery), hold +0.140 ns; early passes; stopped when the ring store was merged (runs/spi-clock-1.rst)"
+signoff-17,"make signoff from a fresh clone at 57f62a4 (all five mends), continued at db3b309 from the router-marker stage; whole sign-off",-0.593,,-0.950,0,0,,55.7,"synthesis 140,721 cells; placement 55.7% of the L; tree +0.194 ns at slow, hold +0.037 ns at fast; global route -3.38 ns before repair, -0.853 ns (81) after, peak unit nets round the scratch SRAM; detailed route 33 min, 2 markers (sens_clk_core short) through the route stage; eco -0.618 to -0.443 ns, hold +0.080 ns; drc stage 0 markers, 3 antenna nets; sign-off: setup func/bist slow -0.593 ns (10), hold shift -0.950 / -0.662 / -0.493 ns at spi_armed, antenna 3 nets, clock slew met, gatesim 24 of 24, DRC pass (runs/signoff-17.rst)"
