@@ -148,6 +148,14 @@ Sign-off
    fail nets: 3 nets break an antenna rule: net45581 on Metal4 at u_core.u_strip_8.u_sram/A_DIN[2] (ratio 403.39, at most 200.00), net45505 on Metal4 at u_core.u_strip_8.u_sram/A_DIN[11] (ratio 384.50, at most 200.00), sens_clk_core on Metal5 at u_core.u_clkrst.u_sens_clk_mux.u_mux/A0 (ratio 766.44, at most 200.00)
    fail pending/slew/func/typ_1p20V_25C: nothing fails under the pending row strait_brf:clocks:slew/func/typ_1p20V_25C: remove the row
 
+The run ends ``SIGNOFF FAIL strait_brf (not signed off): 25 passed; failed:
+antenna, slack, clocks; open: routing``. LVS passes 27 of 27 items and DRC
+has no violation. The sign-off counts 66,775 logic cells (140,692 cells from
+synthesis), and its figures are in runs/signoff.csv: power 184.7 mW on the
+workload's busy window (release 1.0: 178.2 mW), static IR drop 0.98%, worst
+clock-pin slew 149.98 ps at typical, and hold in ``func`` and ``bist``
++0.049 ns at fast.
+
 The clocks item fails only on release 1.0's three pending rows for clock-pin
 slew at typical, under which nothing fails now; they are removed. The SPI
 crossing from ``rst_n`` passes on its new entry, which names ``spi_armed``.

@@ -109,10 +109,12 @@ continued at db3b309 from the router-marker stage; runs/signoff-17.rst). It
 is not signed off. The tree stage met its +0.15 ns target at slow
 (+0.194 ns). Global route read -0.853 ns on 81 endpoints, all in the
 correlator's peak unit, whose nets run round the scratch SRAM, and the eco
-stage left -0.443 ns. The sign-off passed bench, gatesim (24 of 24 on the
-synthesis and final netlists), coverage, mutants, equiv, crossings (with the
-SPI release judged on its new entry), electrical, DRC, IR drop, power and the
-clock-pin slew that release 1.0 missed, and failed on:
+stage left -0.443 ns. The sign-off (`SIGNOFF FAIL`, 25 checks passed)
+passed bench, gatesim (24 of 24 on the synthesis and final netlists),
+coverage, mutants, equiv, crossings (with the SPI release judged on its new
+entry), electrical, DRC, LVS (27 of 27), IR drop (0.98%), power (184.7 mW)
+and the clock-pin slew that release 1.0 missed (149.98 ps), with 66,775
+logic cells, and failed on:
 
 - setup at slow in `func` and `bist`: -0.593 ns on 10 endpoints of
   `u_peak.numerator` and `denominator`;
