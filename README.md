@@ -64,7 +64,7 @@ in runs/signoff-17.rst and runs/signoff.csv.
 | Slew, capacitance and fanout | within the limits | 28 of 28 items | `electrical` |
 | Clock pin slew | at most 150 ps | **161.84 ps** at typical, 1 of 8,555 clock pins | `clocks` |
 | Power on the workload's busy window | | 178.2 mW (core 104.5 mW, pads 73.6 mW) | `power` |
-| Static IR drop per rail | at most 2% at 1.25 times the peak | VDD 1.164%, VSS 0.938% | `ir`, runs/ir.txt |
+| Static IR drop per rail | at most 2% at 1.25 times the peak | VDD 1.164%, VSS 0.938% | `ir` (runs/ir.txt now holds signoff-17's: VDD 1.222%, VSS 0.993%) |
 | Supply current density | at most 35% of the DC limit | 33.1% worst (a VSS Metal1 rail) | `make em`, runs/em.txt |
 | Clock trunks | twice minimum width, current within 35% | pass | `make clock-trunks` |
 | Antennas | no net over the ratio | none | `antenna` |
