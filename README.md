@@ -80,7 +80,7 @@ typical.
 ## Status
 
 Release 1.0 is cut from run signoff-12 and is not signed off. Its open items
-stand in signoff/pending with their figures.
+are recorded in runs/release-1.0.rst, and signoff/pending now lists main's.
 
 Main after the release mends five defects at the chip's ports and in the
 frame store, each with a bench test that failed before the mend (the
@@ -138,7 +138,11 @@ Closed:
 
 - Specification, interface, pad list, integration notes and the review table
   (DR-1 to DR-12 and the second review's cases R2-1 to R2-4, each with its
-  test or run).
+  test or run). The documents also state the reference band's refit on a
+  flat scene, how BIST status is cleared, when the refit registers are
+  taken, what a frame below `REFIT_MIN_LENGTH` measures, which counters the
+  reset bits clear, the unmapped addresses, the `COEF_DATA0` read and gaps in
+  `sens_valid`.
 - Bit-accurate reference model with 58 tests, and the generator of the
   bench's ten cases in tests/cases/.
 - The whole RTL at full size, frozen; the changes since freeze are listed in
