@@ -180,3 +180,22 @@ this run's tree-stage database, it shows the chain head into ``spi_armed`` at
 
 Not run on this database: ``make handoff``, ``make antenna-strict``, the IR
 and EM reports under runs/.
+
+Project checks
+--------------
+
+Beside the sign-off, each with its self-test passing first:
+
+.. code-block:: text
+
+   SCAN SHIFT PASS: 8 chains, shift
+   SCAN SHIFT PASS: 8 chains, shift and capture against the RTL
+   BIST SIM PASS: 14N and March X on 13 SRAMs at 7.5 ns, started and read over SPI
+   RESET XSIM PASS: out_valid, out_sof, out_clk, spi_miso known from reset onwards
+   UTILIZATION OPEN (listed in signoff/pending)
+   CLOCK TRUNKS PASS
+   PASS signal layers: 85824 routed nets on Metal5 and below; ports above it only on their bond pads
+   notch (1722.72,1587.6;2457.12,2249.1): 0 shapes outside strait_brf_notch_fill lie in it
+
+The capture compares 8,303 of the 9,015 flops against the RTL, and the other
+712 are loaded with their reset value and not compared.

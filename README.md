@@ -114,7 +114,10 @@ passed bench, gatesim (24 of 24 on the synthesis and final netlists),
 coverage, mutants, equiv, crossings (with the SPI release judged on its new
 entry), electrical, DRC, LVS (27 of 27), IR drop (0.98%), power (184.7 mW)
 and the clock-pin slew that release 1.0 missed (149.98 ps), with 66,775
-logic cells, and failed on:
+logic cells. The project checks beside it passed (shift through all eight
+chains and one capture against the RTL, both March tests over SPI, the
+four-state reset simulation, clock trunks, signal layers and the notch),
+with utilization open. It failed on:
 
 - setup at slow in `func` and `bist`: -0.593 ns on 10 endpoints of
   `u_peak.numerator` and `denominator`;
