@@ -25,10 +25,9 @@ if {$mode eq "flow"} {
     set_max_delay 7.5 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks clk]
     set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sclk]
 
-    # With test_mode free, the SPI registers also take clk through their test multiplexers, but their clears then
-    # come from the rst_n pad alone, and in the other modes spi_armed runs on spi_cs_n. So nothing launched on clk
-    # reaches an SPI clear, neither the spi_cs_n port's tester timing nor spi_armed on its test clock.
-    set_false_path -from [get_clocks clk] -to [get_pins -quiet u_core.u_spi.*/RESET_B]
+    # With test_mode free, the SPI registers also take clk through their test multiplexers, but the clears that
+    # spi_cs_n reaches are then driven by rst_n, so the port meets clk at no clear.
+    set_false_path -from [get_clocks clk] -through [get_ports spi_cs_n] -to [get_pins -quiet u_core.u_spi.*/RESET_B]
 } else {
     set_max_delay 7.5 -ignore_clock_latency -from [get_cells u_core.u_spi.req_*] -to [get_clocks clk]
     set_max_delay 7.5 -ignore_clock_latency -from [get_cells {u_core.u_regs.ack_toggle* u_core.u_regs.read_data*}] \
