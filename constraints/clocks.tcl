@@ -10,12 +10,8 @@ if {$mode eq "shift"} {
     # The falling spi_cs_n that starts a transfer clocks spi_armed, which releases the SPI resets. The clock starts at
     # the register's clock multiplexer, so that the port stays data on its way to the SPI clears and those nets are
     # buffered as data. Its rising edge is the falling spi_cs_n, which comes with the master's falling spi_sclk.
-    # The flow leaves it out: a clock on that pin stops clk there, and the flow's hold repair, the eco's shift-mode
-    # sessions among them, then never saw spi_armed's scan links (-0.95 ns of shift hold in run signoff-17).
-    if {$mode ne "flow"} {
-        create_clock -name spi_cs_n -period 80.0 -waveform {40.0 80.0} \
-            [get_pins -quiet {u_core.u_clkrst.u_spi_select_mux.u_mux/X u_core/u_clkrst/u_spi_select_mux/u_mux/X}]
-    }
+    create_clock -name spi_cs_n -period 80.0 -waveform {40.0 80.0} \
+        [get_pins -quiet {u_core.u_clkrst.u_spi_select_mux.u_mux/X u_core/u_clkrst/u_spi_select_mux/u_mux/X}]
 
     # clk_div2 starts at the buffer behind the divider register, because a clock on the register's own output crashes the tree builder
     # synthesis may join the hierarchy in its name with dots or with slashes

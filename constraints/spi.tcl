@@ -6,10 +6,8 @@ set_input_delay -clock spi_sclk -clock_fall -min 0.0 $spi_inputs
 
 # The spi_cs_n clock starts at its multiplexer, up to its 16 ns input delay and 4 ns of pad, inverter and
 # multiplexer after the falling spi_sclk.
-if {$mode ne "flow"} {
-    set_clock_latency -source -min 0.0 [get_clocks spi_cs_n]
-    set_clock_latency -source -max 20.0 [get_clocks spi_cs_n]
-}
+set_clock_latency -source -min 0.0 [get_clocks spi_cs_n]
+set_clock_latency -source -max 20.0 [get_clocks spi_cs_n]
 
 # miso leaves on the falling edge and must reach the master 16 ns before its next rising edge
 set_output_delay -clock spi_sclk -max 16.0 [get_ports spi_miso]
@@ -26,8 +24,14 @@ if {$mode eq "flow"} {
     set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sclk]
 
     # With test_mode free, the SPI registers also take clk through their test multiplexers, but the clears that
-    # spi_cs_n reaches are then driven by rst_n, so the port meets clk at no clear.
+    # spi_cs_n reaches are then driven by rst_n. spi_armed meets the other domains only through its scan output,
+    # which shifts on clk. So spi_cs_n reaches spi_sclk alone, in either mode.
+    set_false_path -from [get_clocks spi_cs_n] -to [get_clocks {clk sens_clk clk_div2 out_clk}]
     set_false_path -from [get_clocks clk] -through [get_ports spi_cs_n] -to [get_pins -quiet u_core.u_spi.*/RESET_B]
+
+    # spi_armed captures a constant on spi_cs_n and only its scan input on clk, so nothing is captured on spi_cs_n.
+    # Without this the hold repair strung 40 delay cells on the scan input against the clock's 16 ns latency.
+    set_false_path -to [get_clocks spi_cs_n]
 } else {
     set_max_delay 7.5 -ignore_clock_latency -from [get_cells u_core.u_spi.req_*] -to [get_clocks clk]
     set_max_delay 7.5 -ignore_clock_latency -from [get_cells {u_core.u_regs.ack_toggle* u_core.u_regs.read_data*}] \
