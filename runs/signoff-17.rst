@@ -171,12 +171,18 @@ The eco's shift-mode hold sessions read the shift SDC on top of the flow's
 written one, which still creates ``spi_cs_n`` there, so their view read
 +0.080 ns at fast with no miss, and no hold repair saw either link.
 
-The flow SDC now leaves ``spi_armed`` on ``clk`` and creates ``spi_cs_n`` in
-the sign-off modes alone, and takes every ``clk`` path into an SPI clear as
-false (in ``test_mode`` those clears come from the ``rst_n`` pad). Read on
-this run's tree-stage database, it shows the chain head into ``spi_armed`` at
--1.122 ns of hold at slow for the repair and the link out of it at
-+0.244 ns. No run has laid it out yet.
+A flow SDC that leaves ``spi_armed`` on ``clk``, creates ``spi_cs_n`` in the
+sign-off modes alone and takes every ``clk`` path into an SPI clear as false
+(in ``test_mode`` those clears come from the ``rst_n`` pad) was tried. Read on
+this run's tree-stage database, it showed the chain head into ``spi_armed`` at
+-1.122 ns of hold at slow for the repair, and the link out of it at
++0.244 ns. With it, CI's ``make check-place`` stopped in flow/report.tcl on
+the placed database::
+
+  Error: report.tcl, 128 domain error: argument not in valid range
+
+at its worst-setup figure (``sta::time_sta_ui [sta::worst_slack_cmd max]``),
+so the change was reverted and the cause is open.
 
 Not run on this database: ``make handoff``, ``make antenna-strict``, the IR
 and EM reports under runs/.

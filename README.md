@@ -65,7 +65,7 @@ in runs/signoff-17.rst and runs/signoff.csv.
 | Clock pin slew | at most 150 ps | **161.84 ps** at typical, 1 of 8,555 clock pins | `clocks` |
 | Power on the workload's busy window | | 178.2 mW (core 104.5 mW, pads 73.6 mW) | `power` |
 | Static IR drop per rail | at most 2% at 1.25 times the peak | VDD 1.164%, VSS 0.938% | `ir` (runs/ir.txt now holds signoff-17's: VDD 1.222%, VSS 0.993%) |
-| Supply current density | at most 35% of the DC limit | 33.1% worst (a VSS Metal1 rail) | `make em`, runs/em.txt |
+| Supply current density | at most 35% of the DC limit | 33.1% worst (a VSS Metal1 rail) | `make em` (runs/em.txt now holds signoff-17's) |
 | Clock trunks | twice minimum width, current within 35% | pass | `make clock-trunks` |
 | Antennas | no net over the ratio | none | `antenna` |
 | Signal layers | no signal wire above Metal5 | pass (80,642 routed nets on Metal5 and below) | `make signal-layers` |
@@ -129,13 +129,14 @@ with utilization open. It failed on:
 - antennas: three nets, among them `sens_clk_core`, which the new
   router-marker stage had relaid (the stage now ends with an antenna round).
 
-Those misses stand in signoff/pending with their figures. Main's flow SDC
-now leaves `spi_armed` on `clk`, so the flow's hold repair sees both links
-(-1.122 ns on the chain head on signoff-17's tree-stage database), and the
-router-marker stage ends with an antenna round. Neither has been laid out,
-and the next run starts from synthesis, because the SDC is an input of
-every stage. Keeping the peak unit on one side of the scratch SRAM was not
-tried.
+Those misses stand in signoff/pending with their figures. The
+router-marker stage now ends with an antenna round, which no whole run has
+used yet. A flow SDC that leaves `spi_armed` on `clk` showed the chain head
+at -1.122 ns of hold for the repair on signoff-17's tree-stage database, but
+with it the placed-database report of `make check-place` stopped on a Tcl
+domain error in its worst-setup figure, so it was reverted and the cause is
+open (runs/signoff-17.rst). Keeping the peak unit on one side of the scratch
+SRAM was not tried.
 
 Closed:
 
