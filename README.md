@@ -243,6 +243,16 @@ Open:
   DR-1. The new store is tested by the bench (case `geometry` and every run)
   and its bound is derived in the specification (Budgets, Band store), but
   the ring bound has no assertion in the RTL.
+- Probes outside the bench found these, and no test covers them: a frame
+  cut by `rx_reset` with refit on (its correlator work is dropped only when
+  the next frame starts); the store's assertion `a_write_ready` fails at
+  4 ns before reset under Verilator's random reset of all state
+  (`+verilator+rand+reset+2`, which the sign-off's runs do not use); and the
+  frame queue's mutant 90, which is argued in runs/mutants.rst but not
+  proved.
+- The flow SDC that would leave `spi_armed` on `clk` stopped the
+  placed-database report on a Tcl domain error and was reverted; its cause
+  is open.
 - The chain part of `scripts/check_floorplan.py` runs only on a stitched
   database, which no target gives it, and it has no self-test of its own. It
   stopped with a TypeError when it sorted the chain ends; since the fix it
