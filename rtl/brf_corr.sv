@@ -59,7 +59,14 @@ module brf_corr
 
   // datapath clock, stopped while the correlator has no work
   logic active;
+  logic engine_active;
+  logic fetch_busy;
+  logic copy_busy;
   logic gclk;
+
+  // a stopped task can leave the window copy and its store reads unfinished, so they keep the
+  // clock running until they end
+  assign active = engine_active || copy_busy || fetch_busy;
 
   brf_cg u_cg (
     .clk(clk),
@@ -89,7 +96,6 @@ module brf_corr
   logic [11:0] copy_line;
   logic [9:0] copy_window [6];
   logic [2:0] region_free;
-  logic copy_busy;
   logic copy_pair_done;
   logic copy_done;
   logic load_start;
@@ -183,7 +189,7 @@ module brf_corr
     .corr_overrun(corr_overrun),
     .frame_dropped(frame_dropped),
     .dropped_frame(dropped_frame),
-    .active(active)
+    .active(engine_active)
   );
 
   // column samples from the receiver's write stream
@@ -227,6 +233,7 @@ module brf_corr
     .job_start_a(job_start_a),
     .job_start_b(job_start_b),
     .job_gnt(job_gnt),
+    .busy(fetch_busy),
     .quad_valid(quad_valid),
     .quad_owner(quad_owner),
     .quad_data(quad_data),

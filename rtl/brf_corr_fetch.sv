@@ -6,6 +6,7 @@ module brf_corr_fetch (
   input  logic [9:0] job_start_a [2],
   input  logic [9:0] job_start_b [2],
   output logic [1:0] job_gnt,
+  output logic busy,
   output logic quad_valid,
   output logic quad_owner,
   output logic [47:0] quad_data,
@@ -41,7 +42,7 @@ module brf_corr_fetch (
   endfunction
 
   // job arbitration, the window copy first
-  logic busy;
+  logic job_busy;
   logic owner;
   logic odd;
   logic placing;
@@ -56,7 +57,7 @@ module brf_corr_fetch (
 
   always_comb begin
     job_gnt = '0;
-    if (!busy) begin
+    if (!job_busy) begin
       if (job_req[0]) begin
         job_gnt = 2'b01;
       end else if (job_req[1]) begin
@@ -84,9 +85,12 @@ module brf_corr_fetch (
   logic room;
   logic holding;
 
+  // a job, or a store read still to return
+  assign busy = job_busy || in_flight != 2'd0;
+
   assign room = in_flight <= 2'd2 && 4'(count) + ((4'(in_flight) + 4'd2) >> 1) <= 4'(DEPTH);
   // a raised request stays up until it is granted
-  assign corr_rd_req = busy && !placing && requests_left != 7'd0 && (room || holding);
+  assign corr_rd_req = job_busy && !placing && requests_left != 7'd0 && (room || holding);
   assign corr_rd_addr = next_is_b ? word_b : word_a;
 
   // returned words alternate between the two windows
@@ -111,7 +115,7 @@ module brf_corr_fetch (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy <= 1'b0;
+      job_busy <= 1'b0;
       owner <= 1'b0;
       odd <= 1'b0;
       placing <= 1'b0;
@@ -132,7 +136,7 @@ module brf_corr_fetch (
       pair_a <= '0;
     end else begin
       if (|job_gnt) begin
-        busy <= 1'b1;
+        job_busy <= 1'b1;
         owner <= job_gnt[1];
         odd <= job_start_a[job_gnt[1]][0];
         placing <= 1'b1;
@@ -180,7 +184,7 @@ module brf_corr_fetch (
       if (pop) begin
         quads_left <= quads_left - 6'd1;
         if (quads_left == 6'd1) begin
-          busy <= 1'b0;
+          job_busy <= 1'b0;
         end
       end
     end
