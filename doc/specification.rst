@@ -1369,9 +1369,10 @@ the next selected band is refused only if the previous one has not started
 when it completes.
 
 A band line is overwritten from its first pixel ``(2560 - P) / 0.75``
-cycles after it is complete, whatever the geometry of the frames after it,
-and the overwrite then advances 1.5 pixels a cycle. Two readers must finish
-ahead of it.
+cycles after it is complete while frames of its own geometry follow, and at
+least ``(2560 - P) / 0.95`` cycles after it when shorter frames follow (1.27
+ring words for each word written at ``L = 66``). The overwrite then advances
+1.5 to 1.9 pixels a cycle. Two readers must finish ahead of it.
 
 .. list-table::
    :header-rows: 1
@@ -1381,8 +1382,8 @@ ahead of it.
      - ``L = 768``
      - Source
    * - Overwrite of the first pixel after completion
-     - 2,731 cycles
-     - 2,891 cycles
+     - 2,731 cycles, at least 2,145 before shorter frames
+     - 2,891 cycles, at least 2,271 before shorter frames
      - derivation
    * - Copy of a measured band's windows (192 store reads), started at
        completion when the copy area is free
