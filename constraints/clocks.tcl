@@ -10,8 +10,14 @@ if {$mode eq "shift"} {
     # The falling spi_cs_n that starts a transfer clocks spi_armed, which releases the SPI resets. The clock starts at
     # the register's clock multiplexer, so that the port stays data on its way to the SPI clears and those nets are
     # buffered as data. Its rising edge is the falling spi_cs_n, which comes with the master's falling spi_sclk.
-    create_clock -name spi_cs_n -period 80.0 -waveform {40.0 80.0} \
-        [get_pins -quiet {u_core.u_clkrst.u_spi_select_mux.u_mux/X u_core/u_clkrst/u_spi_select_mux/u_mux/X}]
+    # The flow leaves test_mode free and starts the clock on the multiplexer's functional input instead, so that clk
+    # also reaches spi_armed there and its scan links get a tree and hold repair.
+    if {$mode eq "flow"} {
+        set spi_select_pin {u_core.u_clkrst.u_spi_select_mux.u_mux/A0 u_core/u_clkrst/u_spi_select_mux/u_mux/A0}
+    } else {
+        set spi_select_pin {u_core.u_clkrst.u_spi_select_mux.u_mux/X u_core/u_clkrst/u_spi_select_mux/u_mux/X}
+    }
+    create_clock -name spi_cs_n -period 80.0 -waveform {40.0 80.0} [get_pins -quiet $spi_select_pin]
 
     # clk_div2 starts at the buffer behind the divider register, because a clock on the register's own output crashes the tree builder
     # synthesis may join the hierarchy in its name with dots or with slashes

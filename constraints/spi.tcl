@@ -28,6 +28,8 @@ if {$mode eq "flow"} {
     # which shifts on clk. So spi_cs_n reaches spi_sclk alone, in either mode.
     set_false_path -from [get_clocks spi_cs_n] -to [get_clocks {clk sens_clk clk_div2 out_clk}]
     set_false_path -from [get_clocks clk] -through [get_ports spi_cs_n] -to [get_pins -quiet u_core.u_spi.*/RESET_B]
+    set_false_path -from [get_clocks clk] -through [get_pins -quiet u_core.u_clkrst.spi_armed*/Q] \
+        -to [get_pins -quiet u_core.u_spi.*/RESET_B]
 
     # spi_armed captures a constant on spi_cs_n and only its scan input on clk, so nothing is captured on spi_cs_n.
     # Without this the hold repair strung 40 delay cells on the scan input against the clock's 16 ns latency.

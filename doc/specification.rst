@@ -1110,14 +1110,17 @@ corridor. The workspace sits at the top of the correlator arm with its pins
 down, and the scratch at the arm's south edge, above the output band, with
 its pins up, so the correlator's logic lies between them.
 
-Every pin of the coefficient SRAM is on its north edge, and no signal route
-crosses it. A hard placement blockage covers the band under it, from 20 um
-west of the SRAM to 20 um east of it and from the fourth row above the core's
-south edge up to the SRAM (core x 224.40 to 1048.88 um, y 15.12 to 170 um).
-The four rows along the edge hold the output registers of the south pads.
-Without the blockage the placer put 503 of the refit unit's 793 registers
-under the SRAM in run signoff-9, and their nets to the registers above it
-detoured round its ends (runs/place-8.rst).
+Every pin of the coefficient and scratch SRAMs is on their north edges, and
+no signal route crosses them. A hard placement blockage covers the band under
+each, from 20 um west of the SRAM to 20 um east of it and from the fourth row
+above the core's south edge up to the SRAM (core x 224.40 to 1048.88 um and
+1197.96 to 2022.44 um, y 15.12 to 170 um). The four rows along the edge hold
+the output registers of the south pads. Without the blockage the placer put
+503 of the refit unit's 793 registers under the coefficient SRAM in run
+signoff-9, and their nets to the registers above it detoured round its ends
+(runs/place-8.rst). Under the scratch SRAM, run signoff-17 had 78 of the peak
+unit's 313 cells, and its ten worst setup endpoints were the peak unit's
+nets round the SRAM (runs/signoff-17.rst).
 
 Rows shorter than 75.6 um (more than one TopMetal1 strap
 pitch) are removed so that every row reaches straps of both nets. Rows end

@@ -174,10 +174,11 @@ def derive(core_width, core_height):
     return geometry
 
 
-def coef_pocket(geometry, slots):
-    coef_x, coef_y, _ = slots["coef"]
+def pocket(slots, slot, width):
+    """Band between the output rows and an SRAM whose pins face up."""
+    x, y, _ = slots[slot]
     bottom = snap(OUTPUT_ROWS * ROW_HEIGHT, ROW_HEIGHT)
-    return (coef_x - HALO, bottom, coef_x + WIDE_RAM[0] + HALO, coef_y)
+    return (x - HALO, bottom, x + width + HALO, y)
 
 
 def macro_slots(geometry):
@@ -296,8 +297,9 @@ def write_tcl(path, geometry, slots, pads):
     for key in ("store", "corridor", "lanes", "control", "correlator", "receiver", "notch"):
         box = " ".join(f"{value:g}" for value in geometry[key])
         lines.append(f"set ::floorplan(region_{key}) {{{box}}}")
-    box = " ".join(f"{value:g}" for value in coef_pocket(geometry, slots))
-    lines.append(f"set ::floorplan(region_coef_pocket) {{{box}}}")
+    for slot, width in (("coef", WIDE_RAM[0]), ("scratch", SCRATCH_RAM[0])):
+        box = " ".join(f"{value:g}" for value in pocket(slots, slot, width))
+        lines.append(f"set ::floorplan(region_{slot}_pocket) {{{box}}}")
     lines.append(f"set ::floorplan(halo) {HALO}")
     lines.append(f"set ::floorplan(pad_offset) {SEAL_RING_OFFSET + BOND_PAD}")
     lines.append(f"set ::floorplan(pad_depth) {PAD_DEPTH}")

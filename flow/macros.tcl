@@ -52,12 +52,14 @@ foreach slot [array names ::macro_slots] {
   }
 }
 
-# band under the coefficient SRAM
-lassign $::floorplan(region_coef_pocket) x0 y0 x1 y1
-set pocket {}
-foreach value [list [expr { $x0 + $::floorplan(core_x) }] [expr { $y0 + $::floorplan(core_y) }] \
-                 [expr { $x1 + $::floorplan(core_x) }] [expr { $y1 + $::floorplan(core_y) }]] {
-  lappend pocket [expr { round($value * $dbu) }]
+# bands under the SRAMs whose pins face up
+foreach {slot ram} {coef u_coef_ram scratch u_scratch_ram} {
+  lassign $::floorplan(region_${slot}_pocket) x0 y0 x1 y1
+  set pocket {}
+  foreach value [list [expr { $x0 + $::floorplan(core_x) }] [expr { $y0 + $::floorplan(core_y) }] \
+                   [expr { $x1 + $::floorplan(core_x) }] [expr { $y1 + $::floorplan(core_y) }]] {
+    lappend pocket [expr { round($value * $dbu) }]
+  }
+  odb::dbBlockage_create $block {*}$pocket
+  puts "placement blockage under $ram: $x0 $y0 $x1 $y1 (core um)"
 }
-odb::dbBlockage_create $block {*}$pocket
-puts "placement blockage under u_coef_ram: $x0 $y0 $x1 $y1 (core um)"
