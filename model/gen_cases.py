@@ -191,6 +191,15 @@ def main():
     generate("abandon", scene, 8, refit_registers(1024, 16, refit_stride=5, refit_smooth=0,
                                                   peak_threshold=0), coef, cuts)
 
+    # Frames 4 and 9 are cut 82 and 72 pairs into band 10, after the engine has taken band 9 and
+    # while its windows are still copied. Band 4 of each was written, and frame 9's column
+    # measurement ran in a sensor pause before it.
+    scene = Scene(1024, 16, seed=113)
+    coef = offset_coef(scene.true_coef(), 9, 1.0, 0.1)
+    cuts = {4: chip.Cut(10 * 512 + 82, [4]), 9: chip.Cut(10 * 512 + 72, [4], columns_finished=True)}
+    generate("copy_cuts", scene, 12, refit_registers(1024, 16, refit_stride=5, refit_smooth=1,
+                                                     peak_threshold=0), coef, cuts)
+
     # shortest line, refit off, frames cut by the next frame's start
     # the c2 field holds a curvature of at most 0.06 pixel over a 64-pixel line
     scene = Scene(64, 8, seed=108, keystone=(-1.5, 1.0, 0.05), smile=(0.6, -0.05))
