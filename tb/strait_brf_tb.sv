@@ -455,9 +455,11 @@ module strait_brf_tb;
   // cut short follow.
   task automatic run_handover();
     int bands [$] = '{0, 1, 2, 3, 34, 35};
-    run_refit_case("handover", bands, 3.0e6);
+    run_refit_case("handover", bands, 4.5e6);
     coef_read.delete();
     run_abandon();
+    coef_read.delete();
+    run_copy_cuts();
   endtask
 
   // every band remainder by the stride, band 4 never measured

@@ -765,3 +765,72 @@ task automatic run_abandon();
     compare_word(2 * bands[i] + 1, coef_end[2 * bands[i] + 1], "model");
   end
 endtask
+
+// frames first to last, each cut one abandoned by the next frame's sens_sof
+task automatic send_cut_frames(int first, int last, logic [31:0] sent [0:15]);
+  int serials [$];
+  int cut;
+  for (int f = first; f <= last; f++) serials.push_back(plan_segment(f, int'(sent[f]), 1, 0));
+  for (int f = first; f < last; f++) begin
+    if (sent[f] == frame_pairs) continue;
+    wait_position(serials[f - first], 1);
+    cut = allow_cut();
+    wait_position(serials[f - first + 1], 1);
+    limit_cut(cut);
+  end
+endtask
+
+// Frames 4 and 9 are cut while band 9's windows are still copied, after the engine has taken
+// the band. The sensor pauses before frame 9, so that the engine is idle when its band 9
+// completes. The frames after each cut are measured as any other, with no corr_overrun.
+task automatic run_copy_cuts();
+  localparam int PAUSE = 9;
+  logic [31:0] sent [0:15];
+  logic [15:0] status;
+  int whole;
+  int ahead;
+  int base;
+  int bands [$];
+  base = frames_done;
+  start_case("copy_cuts");
+  $readmemh("tests/cases/copy_cuts/pairs.hex", sent);
+  whole = 0;
+  ahead = 0;
+  for (int f = 0; f < frames; f++) begin
+    if (sent[f] == frame_pairs) whole++;
+    if (sent[f] == frame_pairs && f < PAUSE) ahead++;
+  end
+  if (frames != 12 || whole != frames - 2 || sent[4] != 10 * line_length / 2 + 82 ||
+      sent[PAUSE] != 10 * line_length / 2 + 72)
+    fail("the copy_cuts case does not cut frames 4 and 9 alone, 82 and 72 pairs into band 10");
+
+  start_imaging(1);
+  send_cut_frames(0, PAUSE - 1, sent);
+  wait_sent();
+  wait_frames(base + ahead);
+
+  // an overrun after the first cut is cleared, so that the last check covers the second
+  spi_read(REG_STATUS, status);
+  if (status != 16'h0000) begin
+    fail($sformatf("STATUS reads 0x%04x after the frames that follow frame 4's cut", status));
+    spi_write(REG_STATUS, status);
+  end
+  spi_expect(REG_FRAME_COUNT, 16'(PAUSE), "FRAME_COUNT before frame 9");
+
+  send_cut_frames(PAUSE, frames - 1, sent);
+  wait_sent();
+  wait_frames(base + whole);
+  settle();
+  spi_expect(REG_FRAME_COUNT, 16'(frames), "FRAME_COUNT");
+  spi_expect(REG_FRAME_ERRORS, 16'h0002, "FRAME_ERRORS");
+  spi_expect(REG_DROP_COUNT, 16'h0000, "DROP_COUNT");
+  spi_expect(REG_STATUS, 16'h0000, "STATUS after the frames that follow frame 9's cut");
+  spi_expect(REG_REFIT_COUNT, params[10][15:0], "REFIT_COUNT");
+
+  for (int b = 0; b < band_count; b++) bands.push_back(b);
+  read_bands(bands);
+  foreach (bands[i]) begin
+    compare_word(2 * bands[i], coef_end[2 * bands[i]], "model");
+    compare_word(2 * bands[i] + 1, coef_end[2 * bands[i] + 1], "model");
+  end
+endtask
