@@ -661,8 +661,8 @@ committed fit.
 An abandoned frame writes no coefficients. When the next frame starts, the
 abandoned frame's band waiting in the copy area, its reference task and the
 column task it runs are dropped if they have not begun, and its task in
-progress ends without a result at the end of the current phase. The column
-set it sampled is discarded. Pending writes of a finished measurement are
+progress ends without a result at the end of the current phase. A window
+copy in progress runs to its end. The column set it sampled is discarded. Pending writes of a finished measurement are
 completed. A frame cut by ``rx_reset`` is abandoned in the same way when the
 next frame starts. A band's new coefficients are first used by the warp in
 the next frame, because pair ``floor(b/2)`` has already read them when the
@@ -1781,3 +1781,15 @@ The RTL is frozen, and each change below is listed with its reason.
        64 x 8 frames, 360 x 24 then 92 x 20, 1024 x 128 then 128 x 128, the
        geometry written while the frame before streams), every bench run,
        correlator unit simulation, coverage and mutants
+   * - The correlator's clock gate also stays enabled while the window copy
+       is busy and while the fetch has a job or a store read in flight.
+     - The gate followed the scheduler alone. When an abandoned frame's task
+       stopped while the band it had taken was still being copied, the
+       clock stopped in the middle of the copy with the fetch's store
+       request raised, and the words the store returned were lost. The next
+       selected band found the copy busy, so it and every later selected
+       band were skipped with ``corr_overrun`` until a pipeline reset.
+     - bench run ``handover``, case ``copy_cuts`` (1024 x 16, ``S = 5``,
+       frames 4 and 9 cut 82 and 72 pairs into band 10 after band 9 was
+       taken, every output word, ``STATUS``, ``REFIT_COUNT`` and coefficient
+       word against the model)

@@ -148,7 +148,7 @@ Closed:
   reset bits clear, the unmapped addresses, the `COEF_DATA0` read and gaps in
   `sens_valid`.
 - Bit-accurate reference model with 58 tests, and the generator of the
-  bench's ten cases in tests/cases/.
+  bench's twelve cases in tests/cases/.
 - The whole RTL at full size, frozen; the changes since freeze are listed in
   the specification with their reasons.
 - The top-level bench through the pads (12 runs, 17 items), passing on the
