@@ -209,27 +209,39 @@ run-route:
 # Repair on extracted parasitics, then the changed nets are routed again.
 # Scan link hold is repaired in the shift mode at each sign-off corner alone
 # (flow/eco_hold.tcl), between the repair and the route.
-# One round: in run signoff-5 a second round repaired what the first one's
-# new wires had moved, but its own route detoured the nets that it resized
-# (one from 815 um of wire at the route stage to 1,670 and 1,718 um), and the
-# slow corner's misses grew from 82 endpoints to 365.
+# A second round runs only when the first leaves a clock's worst slack below
+# the route stage's and the margin. In run signoff-5 an unconditional second
+# round detoured the nets that it resized (one from 815 um of wire at the
+# route stage to 1,670 and 1,718 um), and the slow corner's misses grew from
+# 82 endpoints to 365. In run signoff-18 the first round's fanout repair
+# split a net that an antenna diode had taken to nine loads, at its driver,
+# and the routed split cost the stream buffers' paths 0.55 ns (+0.319 to
+# -0.235 ns), which the round's own view, with no wires on new nets, missed.
 ECO_ROUND = $(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco$(1)_extract \
 	  BRF_ECO_IN=$(2) BRF_ECO_DIR=eco$(1) && \
 	$(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco$(1)_repair \
-	  BRF_ECO_IN=$(2) BRF_ECO_DIR=eco$(1) && \
+	  BRF_ECO_IN=$(2) BRF_ECO_DIR=eco$(1) BRF_ECO_ROUND=$(1) && \
 	$(foreach corner,slow typ fast,$(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_hold.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco$(1)_hold_$(corner) BRF_ECO_DIR=eco$(1) CORNERS=$(corner) && ) \
 	$(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco$(1)_route \
 	  BRF_ECO_DIR=eco$(1) BRF_ECO_OUT=$(3)
 
 # the eco route's own antennas, then worst slack against the routed input
+ECO_COMPARE = $(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_compare.tcl RUN_LOG_NAME_STEM=5_4_eco_compare$(1) \
+	  BRF_ECO_FINAL=5_route.odb BRF_ECO_DIR=eco1
+
 run-eco:
-	rm -f $(SCAN_REPORTS)/eco1_drc.rpt $(SCAN_REPORTS)/5_4_1_antennas_drc.rpt $(SCAN_REPORTS)/5_4_2_antennas_drc.rpt
+	rm -f $(SCAN_REPORTS)/eco1_drc.rpt $(SCAN_REPORTS)/5_4_1_antennas_drc.rpt $(SCAN_REPORTS)/5_4_2_antennas_drc.rpt \
+	  $(SCAN_REPORTS)/eco2_drc.rpt $(SCAN_REPORTS)/5_4_3_antennas_drc.rpt $(SCAN_REPORTS)/5_4_4_antennas_drc.rpt
 	$(call ECO_ROUND,1,5_3_fillcell.odb,5_4_eco.odb)
 	$(call ANTENNA_ROUND,5_4_1,5_4_eco.odb,5_4_eco_antennas_1.odb)
 	$(call ANTENNA_ROUND,5_4_2,5_4_eco_antennas_1.odb,5_route.odb)
-	$(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_compare.tcl RUN_LOG_NAME_STEM=5_4_eco_compare \
-	  BRF_ECO_FINAL=5_route.odb BRF_ECO_DIR=eco1
+	if ! $(call ECO_COMPARE,); then \
+	  $(call ECO_ROUND,2,5_route.odb,5_4_eco2.odb) && \
+	  $(call ANTENNA_ROUND,5_4_3,5_4_eco2.odb,5_4_eco2_antennas_1.odb) && \
+	  $(call ANTENNA_ROUND,5_4_4,5_4_eco2_antennas_1.odb,5_route.odb) && \
+	  $(call ECO_COMPARE,_2); \
+	fi
 	$(SCAN_ORFS) do-5_route.sdc
 
 # the markers of the eco stage's last detailed route
@@ -237,7 +249,8 @@ run-drc:
 	# 5_route.odb is the eco's own only until this stage has written it once
 	if [ ! -f $(SCAN_RESULTS)/5_4_eco_out.odb ] || [ $(ROOT)/build/stamps/eco.sha256 -nt $(SCAN_RESULTS)/5_4_eco_out.odb ]; then \
 	  cp $(SCAN_RESULTS)/5_route.odb $(SCAN_RESULTS)/5_4_eco_out.odb; fi
-	markers=$$(ls -t $(SCAN_REPORTS)/5_4_2_antennas_drc.rpt $(SCAN_REPORTS)/5_4_1_antennas_drc.rpt \
+	markers=$$(ls -t $(SCAN_REPORTS)/5_4_4_antennas_drc.rpt $(SCAN_REPORTS)/5_4_3_antennas_drc.rpt \
+	  $(SCAN_REPORTS)/eco2_drc.rpt $(SCAN_REPORTS)/5_4_2_antennas_drc.rpt $(SCAN_REPORTS)/5_4_1_antennas_drc.rpt \
 	  $(SCAN_REPORTS)/eco1_drc.rpt 2>/dev/null | head -1); \
 	test -n "$$markers" || { echo "drc: the eco stage left no router report"; exit 1; }; \
 	$(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/drc_round.tcl RUN_LOG_NAME_STEM=5_5_drc \

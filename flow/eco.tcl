@@ -97,7 +97,14 @@ foreach lib [$db getLibs] {
 }
 set_dont_use [get_lib_cells [lmap name $sequential { string cat */ $name }]]
 puts "eco: [llength $sequential] sequential cells kept at their size"
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# The second round, which runs only when the first lost setup, sizes cells
+# alone. Its electrical repair would split again the nets that the first
+# round's antenna diodes took over the fanout limit of 8, with the same
+# unroutable guess at the new nets.
+if { $::env(BRF_ECO_ROUND) == 1 } {
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+}
 source $::env(BRF_ROOT)/flow/sram_inputs.tcl
 repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -verbose
 report_state "after setup repair"
