@@ -106,7 +106,11 @@ if { $::env(BRF_ECO_ROUND) == 1 } {
   repair_design -slew_margin 10 -cap_margin 10 -verbose
 }
 source $::env(BRF_ROOT)/flow/sram_inputs.tcl
-repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -verbose
+# OpenROAD 26Q2 crashed in the second round of run signoff-18 when it swapped
+# pins (SIGSEGV in GlobalRouter::addDirtyNet under SwapPinsMove), so that
+# round sizes alone.
+set setup_moves [expr { $::env(BRF_ECO_ROUND) == 1 ? "sizeup,swap" : "sizeup" }]
+repair_timing -setup -setup_margin 0.05 -sequence $setup_moves -verbose
 report_state "after setup repair"
 unset_dont_use $small_buffers
 

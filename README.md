@@ -82,9 +82,9 @@ typical.
 Release 1.0 is cut from run signoff-12 and is not signed off. Its open items
 are recorded in runs/release-1.0.rst, and signoff/pending now lists main's.
 
-Main after the release mends five defects at the chip's ports and in the
-frame store, each with a bench test that failed before the mend (the
-specification lists them under Changes since freeze):
+Main after the release mends six defects at the chip's ports, in the frame
+store and in the correlator, each with a bench test that failed before the
+mend (the specification lists them under Changes since freeze):
 
 - The band store keeps its band lines in one ring of the ten strips, with a
   queue of up to eight waiting frames, so a frame of any geometry may follow
@@ -94,6 +94,9 @@ specification lists them under Changes since freeze):
 - An abandoned frame's correlator and refit work is dropped when the next
   frame starts, so it writes no coefficients and holds the engine no longer
   (run `handover`, case `abandon`).
+- The correlator's clock gate stays enabled while a window copy or a store
+  read is unfinished, so a frame cut while its band is still being copied
+  no longer stops the correlator (run `handover`, case `copy_cuts`).
 - The output port's registers take the core reset alone, so `pipe_reset`
   changes `out_pix`, `out_valid` and `out_sof` only at a rising `clk_div2`
   edge (a port timing check at the pins in every run, and run `resets`).
@@ -154,7 +157,7 @@ Closed:
 - The top-level bench through the pads (12 runs, 17 items), passing on the
   RTL of main. Its runs on the synthesis and final netlists passed on
   signoff-12's RTL; on main's they come with signoff-17's sign-off.
-- The five mends above, with their tests.
+- The six mends above, with their tests.
 - Constraints for `func`, `shift` and `bist`, and the flow SDC, with every
   exception matching a path (`exceptions`, `constrained` and `sdc` pass).
 - The flow through GDS as staged targets that rerun when their inputs'
