@@ -38,6 +38,13 @@ set placed [placement_snapshot $block]
 
 remove_fillers
 
+# The second round's input comes from an antenna round's global route, and
+# without the router's incremental state any resize there stopped OpenROAD
+# 26Q2 (SIGSEGV in GlobalRouter::addDirtyNet, run signoff-18).
+if { $::env(BRF_ECO_ROUND) != 1 } {
+  global_route -start_incremental
+}
+
 # clock nets
 # The tree and its wires stay as the route stage left them. Rerouting every
 # clock net at the default rule (run signoff-6) detoured tree nets by up to
@@ -106,9 +113,8 @@ if { $::env(BRF_ECO_ROUND) == 1 } {
   repair_design -slew_margin 10 -cap_margin 10 -verbose
 }
 source $::env(BRF_ROOT)/flow/sram_inputs.tcl
-# OpenROAD 26Q2 crashed in the second round of run signoff-18 when it swapped
-# pins (SIGSEGV in GlobalRouter::addDirtyNet under SwapPinsMove), so that
-# round sizes alone.
+# The second round sizes cells alone. A pin swap there was the first move to
+# stop on the router's state above, and swaps have not been tried since.
 set setup_moves [expr { $::env(BRF_ECO_ROUND) == 1 ? "sizeup,swap" : "sizeup" }]
 repair_timing -setup -setup_margin 0.05 -sequence $setup_moves -verbose
 report_state "after setup repair"
@@ -138,6 +144,9 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.1 -ve
 report_state "after hold repair"
 
 legalize_changed $block $placed
+if { $::env(BRF_ECO_ROUND) != 1 } {
+  global_route -end_incremental
+}
 
 # trunks
 # The router drops the end points of double-width segments that it reads back
