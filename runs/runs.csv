@@ -82,3 +82,4 @@ trunk-guides,"antenna round after the eco, and the whole eco stage, on signoff-1
 signoff-15,"make signoff from a fresh clone at cde13ee (refit change), moved to 9eafdc0 (trunk guides, route and eco stages only) before the route stage; stopped in detailed route",-0.300,-1.868,-0.059,0,,,,"tree +0.258 ns (0) at slow, hold +0.059 ns at fast; global route -0.300 ns (13: u_peak.numerator/denominator behind an xnor2_1 on 0.101 pF, g_stream[1] buffer[0]), hold -0.059 ns at fast (1 scan link into out_sof_q), no overflow; detailed route 38,081 / 18,110 / 16,959 / 1,153 / 343 / 312 / 302 after iterations 0 to 6, stopped at 03:50 for the session's end"
 signoff-16,"make signoff from fresh clones at 579a4b0, 8407b1e and 77c5de7 (mends of defects 2 to 5, SPI arming clock); stopped at the tree stage or global route each time",0.030,,0.140,,,,,"tree stage: clock on the spi_cs_n port -12.238 ns (recovery into the SPI clears under clk, 40 delay cells on spi_armed's scan input); clock on the port propagated into the clears (nand2_1 on 0.474 pF, 4.37 ns edge) and -7.808 ns in sens_clk; clock on the multiplexer's output: clk +0.030 ns, all -0.470 ns (core reset recovery), hold +0.140 ns; early passes; stopped when the ring store was merged (runs/spi-clock-1.rst)"
 signoff-17,"make signoff from a fresh clone at 57f62a4 (all five mends), continued at db3b309 from the router-marker stage; whole sign-off",-0.593,,-0.950,0,0,,55.7,"synthesis 140,721 cells; placement 55.7% of the L; tree +0.194 ns at slow, hold +0.037 ns at fast; global route -3.38 ns before repair, -0.853 ns (81) after, peak unit nets round the scratch SRAM; detailed route 33 min, 2 markers (sens_clk_core short) through the route stage; eco -0.618 to -0.443 ns, hold +0.080 ns; drc stage 0 markers, 3 antenna nets; sign-off: setup func/bist slow -0.593 ns (10), hold shift -0.950 / -0.662 / -0.493 ns at spi_armed, antenna 3 nets, clock slew met, gatesim 24 of 24, DRC pass (runs/signoff-17.rst)"
+signoff-18,"make signoff from a fresh clone at acabccd (six mends, scratch SRAM pocket, flow SDC with clk at spi_armed), eco stage at c2cd6f1, e6c5953 and e50c118 (second round); drc, final and gds recipes run by hand after the eco compare failed; whole sign-off",-0.028,-0.073,-0.010,0,0,1383251,56.18,"placement 55.70% of the L (base) and 56.18% (scan); tree -0.145 ns at slow (7, u_peak.tracks behind a 0.88 ns hold cell), hold +0.051 ns at fast; global route -0.777 ns at the repair's start, -0.071 ns (57) after, no overflow; detailed route 28.6 min, 0 markers, 42 antenna nets then 0; routed +0.113 ns; eco round 1 -0.235 ns (fanout split of a diode-loaded net at its driver), compare failed; round 2 (sizing) crashed in GlobalRouter::addDirtyNet until global_route -start_incremental, then -0.028 ns, compare failed; sign-off FAIL: setup -0.028 ns (4), hold -0.007 ns func/bist fast and -0.010 ns shift fast, capacitance 312.8 fF, clock pad fanout 9, antennas 0, LVS 27 of 27, DRC pass, gatesim 24 of 24 (runs/signoff-18.rst)"

@@ -11,8 +11,9 @@ north-east corner kept free for an analog block.
 
 <img src="runs/routed.png" alt="routed layout" width="360">
 
-The picture is the final database of run signoff-17, on main's RTL (drawn
-by `make -f flow/Makefile routed-picture`).
+The picture is the final database of run signoff-18, on main's RTL (drawn
+by flow/routed_picture.tcl and flow/picture.py, the recipe of `make -f
+flow/Makefile routed-picture`).
 
 **Release 1.0 is not signed off.** It is tag `release-1.0`, cut from run
 signoff-12, whose stages were built by the flow of commit 38313a0 and whose
@@ -38,8 +39,8 @@ The table is release 1.0's. Every figure of the routed chip comes from run
 signoff-12: `make signoff JOBS=12 SIGNOFF_ARGS=--record` at commit a8ea836
 (stages of commit 38313a0's flow), its sign-off run and its project checks,
 and the release targets on the same database (runs/release-1.0.rst). Main's
-RTL has changed since (see Status), and its figures from run signoff-17 are
-in runs/signoff-17.rst and runs/signoff.csv.
+RTL has changed since (see Status), and its figures from run signoff-18 are
+in runs/signoff-18.rst and runs/signoff.csv.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -64,8 +65,8 @@ in runs/signoff-17.rst and runs/signoff.csv.
 | Slew, capacitance and fanout | within the limits | 28 of 28 items | `electrical` |
 | Clock pin slew | at most 150 ps | **161.84 ps** at typical, 1 of 8,555 clock pins | `clocks` |
 | Power on the workload's busy window | | 178.2 mW (core 104.5 mW, pads 73.6 mW) | `power` |
-| Static IR drop per rail | at most 2% at 1.25 times the peak | VDD 1.164%, VSS 0.938% | `ir` (runs/ir.txt now holds signoff-17's: VDD 1.222%, VSS 0.993%) |
-| Supply current density | at most 35% of the DC limit | 33.1% worst (a VSS Metal1 rail) | `make em` (runs/em.txt now holds signoff-17's) |
+| Static IR drop per rail | at most 2% at 1.25 times the peak | VDD 1.164%, VSS 0.938% | `ir` (runs/ir.txt now holds signoff-18's: VDD 1.291%, VSS 1.074%) |
+| Supply current density | at most 35% of the DC limit | 33.1% worst (a VSS Metal1 rail) | `make em` (runs/em.txt now holds signoff-18's) |
 | Clock trunks | twice minimum width, current within 35% | pass | `make clock-trunks` |
 | Antennas | no net over the ratio | none | `antenna` |
 | Signal layers | no signal wire above Metal5 | pass (80,642 routed nets on Metal5 and below) | `make signal-layers` |
@@ -106,40 +107,44 @@ mend (the specification lists them under Changes since freeze):
   entry for `rst_n` names it (run `resets`; constraints in
   runs/spi-clock-1.rst).
 
-Run signoff-17 laid out this RTL from synthesis and ran the whole sign-off
-(`make signoff JOBS=12 SIGNOFF_ARGS=--record` from a fresh clone at 57f62a4,
-continued at db3b309 from the router-marker stage; runs/signoff-17.rst). It
-is not signed off. The tree stage met its +0.15 ns target at slow
-(+0.194 ns). Global route read -0.853 ns on 81 endpoints, all in the
-correlator's peak unit, whose nets run round the scratch SRAM, and the eco
-stage left -0.443 ns. The sign-off (`SIGNOFF FAIL`, 25 checks passed)
-passed bench, gatesim (24 of 24 on the synthesis and final netlists),
-coverage, mutants, equiv, crossings (with the SPI release judged on its new
-entry), electrical, DRC, LVS (27 of 27), IR drop (0.98%), power (184.7 mW)
-and the clock-pin slew that release 1.0 missed (149.98 ps), with 66,775
-logic cells. The project checks beside it passed (shift through all eight
-chains and one capture against the RTL, both March tests over SPI, the
-four-state reset simulation, clock trunks, signal layers and the notch),
-with utilization open. It failed on:
+Run signoff-18 laid out this RTL from synthesis and ran the whole sign-off
+(`make signoff JOBS=12 SIGNOFF_ARGS=--record` from a fresh clone at acabccd,
+with the eco stage's second round from e50c118; runs/signoff-18.rst). Its
+layout differs from signoff-17's in two inputs: a placement blockage under
+the scratch SRAM, whose band held a quarter of the peak unit in signoff-17,
+and a flow SDC in which `clk` also reaches `spi_armed`, so that its scan
+links get a tree and hold repair. Global route then read -0.071 ns at slow
+after its repair (signoff-17: -0.890 ns), and the routed database +0.113 ns.
+The eco stage's first round lost 0.35 ns on the stream buffers of
+`u_store.g_stream[0]`, because its fanout repair split a net that an
+antenna diode had taken to nine loads at its driver; its compare stopped it,
+and a second round that sizes cells alone, new in this run, ended at
+-0.028 ns. That round's compare failed too, so the router-marker, final and
+GDS recipes were run by hand on its database (`make -f flow/Makefile
+run-drc run-final run-gds`) to judge it at sign-off; `make signoff` from a
+clean clone stops at the eco stage.
 
-- setup at slow in `func` and `bist`: -0.593 ns on 10 endpoints of
-  `u_peak.numerator` and `denominator`;
-- hold in `shift`: -0.950 ns at slow, -0.662 at typical and -0.493 at fast
-  on the chain head from `sens_pix[7]` into `spi_armed`'s scan input, and
-  down to -0.135 ns on `spi_armed`'s own link to the next flop. The flow
-  never timed either, because its SDC clocks `spi_armed` by `spi_cs_n` alone
-  and times nothing into that clock;
-- antennas: three nets, among them `sens_clk_core`, which the new
-  router-marker stage had relaid (the stage now ends with an antenna round).
+The sign-off (`SIGNOFF FAIL`, 25 checks passed) passed bench, gatesim (24 of 24 on the synthesis and
+final netlists), coverage, mutants, equiv, crossings, DRC, LVS (27 of 27), IR drop
+(1.03%), power (187.2 mW), clocks (every clock pin within 150 ps) and antennas (no net over the
+ratio; the stage after the eco now ends with an antenna round). Hold in
+`shift` at `spi_armed` and the peak unit's setup, signoff-17's misses, now
+pass. It failed on:
 
-Those misses stand in signoff/pending with their figures. The
-router-marker stage now ends with an antenna round, which no whole run has
-used yet. A flow SDC that leaves `spi_armed` on `clk` showed the chain head
-at -1.122 ns of hold for the repair on signoff-17's tree-stage database, but
-with it the placed-database report of `make check-place` stopped on a Tcl
-domain error in its worst-setup figure, so it was reverted and the cause is
-open (runs/signoff-17.rst). Keeping the peak unit on one side of the scratch
-SRAM was not tried.
+- setup at slow in `func` and `bist`: -0.028 ns on 4 stream buffer
+  registers of `u_store.g_stream[0]`;
+- hold at fast in `func` and `bist`: -0.007 ns from `u_tx.present_sof` into
+  `out_sof_q`, and in `shift` -0.010 ns from `sens_pix[7]` into
+  `u_rx.cap_pix[7]`, which the eco's hold repair left in both rounds;
+- electrical: 312.8 fF against 300 on `u_store.g_strip[8].captured[10]`,
+  and nine loads against eight on the clock pad's output, where the tree
+  stage put seven branch buffers (four in signoff-17, cause not traced).
+
+Those misses stand in signoff/pending with their figures, and the rows of
+signoff-17's misses that no longer fail are removed. The project checks
+beside it passed (shift through all eight chains and one capture against the
+RTL, both March tests over SPI, the four-state reset simulation, clock
+trunks, signal layers, the notch and supply EM), with utilization open.
 
 Closed:
 
@@ -155,14 +160,16 @@ Closed:
 - The whole RTL at full size, frozen; the changes since freeze are listed in
   the specification with their reasons.
 - The top-level bench through the pads (12 runs, 17 items), passing on the
-  RTL of main. Its runs on the synthesis and final netlists passed on
-  signoff-12's RTL; on main's they come with signoff-17's sign-off.
+  RTL of main. Its runs on the synthesis and final netlists pass on main's
+  RTL in signoff-18's sign-off (24 of 24).
 - The six mends above, with their tests.
 - Constraints for `func`, `shift` and `bist`, and the flow SDC, with every
   exception matching a path (`exceptions`, `constrained` and `sdc` pass).
 - The flow through GDS as staged targets that rerun when their inputs'
   content changes, and `make signoff` from a clean checkout to the verdict
-  and the project checks.
+  and the project checks (on main it stops at the eco stage's compare, see
+  Open). No ECO patch or metal-only change of an earlier layout is kept:
+  every layout result is built by the flow's stages from the RTL.
 - On release 1.0's RTL (run signoff-12): setup at every corner in every mode
   on the routed chip (+0.166 ns at slow), with the correlator's peak divider,
   the column sampler's write data and the lanes' first stage registered for
@@ -171,10 +178,12 @@ Closed:
   ratio, no route overflow, static IR drop and supply current density within
   their limits, clock trunks at twice minimum width, and no signal wire above
   Metal5.
-- On main's RTL (run signoff-17): slew, capacitance and fanout, DRC, static
-  IR drop, no route overflow, and the clock-pin slew at typical, whose
-  release-1.0 miss the leaf split by macro side removed. Release 1.0's hold
-  miss in `shift` on the `out_clk` register's scan link no longer shows.
+- On main's RTL (run signoff-18): DRC, static IR drop, no route overflow,
+  no net over the antenna ratio, every clock pin within 150 ps of slew,
+  hold in `shift` at `spi_armed` (the flow's SDC now lets `clk` reach it)
+  and the peak unit's setup (the scratch SRAM's pocket keeps the unit above
+  the macro). Release 1.0's hold miss in `shift` on the `out_clk` register's
+  scan link no longer shows.
 - The notch: no cell, wire, via or grid shape of the design in it, and its
   fill in the cell `strait_brf_notch_fill` (`make notch`).
 - Netlist simulations of the final netlist: shift through all eight chains
@@ -186,12 +195,21 @@ Closed:
 
 Open:
 
-- Signoff-17's misses listed in the status above: setup in the peak unit,
-  hold in `shift` at `spi_armed`, and three nets over the antenna ratio.
+- Signoff-18's misses listed in the status above: setup -0.028 ns on four
+  stream buffer registers, hold -0.007 ns (`func`, `bist`) and -0.010 ns
+  (`shift`) at fast, one flop output at 312.8 fF, and nine loads on the clock
+  pad's output.
+- The eco stage: its fanout repair counts an antenna diode as a load, and
+  splits such a net at its driver with no wire on the new nets, which cost
+  signoff-18 0.55 ns on one path; its second round regained part of it by
+  sizing. A split that keeps each diode with the gate beside it, or a repair
+  that reads the new nets' wires, was not tried. `make signoff` from a clean
+  clone stops at the stage's compare, and signoff-18's last stages were run
+  by hand.
 - The hand-off read-back check fails on signoff-12's views: two buf_16 clock
   buffers of the tree stage (`clock_spread_21_0` and `_2`) drive nothing, so
   their nets have no wire and no parasitics. Main removes such buffers in the
-  tree stage; `make handoff` was not run on signoff-17.
+  tree stage; `make handoff` was not run on signoff-17 or signoff-18.
 - The clock trunks are laid afresh in every route after detailed routing.
   Main routes each one again along the guides of its last wires, which kept
   every trunk within 1% of its length in a rerun of signoff-14's last
@@ -212,11 +230,11 @@ Open:
   fits' middle term in a cycle of its own (runs/refit-sum.rst); signoff-15,
   with that change, misses on `u_peak.numerator` behind an xnor2_1 on
   0.101 pF and on a stream buffer (runs/signoff-15.rst). Signoff-17 misses by
-  -0.853 ns on 81 endpoints of the same unit (runs/signoff-17.rst). Its nets
-  have pins above and below the scratch SRAM, which no signal layer crosses
-  vertically, and the global route takes them round the macro's end (742 um
-  of wire for a span of 136 um), which the placement's estimate does not
-  see. Keeping such logic on one side of the macro was not tried.
+  -0.853 ns on 81 endpoints of the same unit, whose nets ran round the
+  scratch SRAM (runs/signoff-17.rst). Signoff-18, with the scratch SRAM's
+  pocket, misses the tree stage's target (-0.145 ns on the peak unit's
+  `tracks`, behind a 0.88 ns hold delay cell on `sc_q[4]`) and reads
+  -0.071 ns at global route (runs/signoff-18.rst).
 - The eco stage's compare in release 1.0 fails a clock only when its slack
   falls below the lower of its figure before the stage and zero. On main
   after the release it fails a clock whose worst setup or hold gets worse and
@@ -237,7 +255,7 @@ Open:
   runs/mutants.rst. Run `refit_short` catches mutant 101 (the cross-power
   unit's `busy` out of reset) by a few cycles only, so a slower reference
   load would let it pass unnoticed.
-- Utilization: the band store's ring brings the placement to 55.7% of the L,
+- Utilization: the band store's ring brings the placement to 56.18% of the L,
   over the 53% +- 2 at RTL freeze. The die is held to the specification's
   area, so the L keeps its size, and the miss stands in signoff/pending under
   the project's own key `utilization`; `check-place` and `make utilization`
@@ -246,6 +264,11 @@ Open:
   DR-1. The new store is tested by the bench (case `geometry` and every run)
   and its bound is derived in the specification (Budgets, Band store), but
   the ring bound has no assertion in the RTL.
+- The bench case `copy_cuts` reaches its condition (the cut frame's band
+  taken while its windows are still copied) with about 11 cycles to spare,
+  which only probe runs outside the bench showed; before the mend, frame 4's
+  cut already stops the correlator, so frame 9's cut is tested alone only by
+  a variant outside the committed case.
 - Probes outside the bench found these, and no test covers them: a frame
   cut by `rx_reset` with refit on (its correlator work is dropped only when
   the next frame starts); the store's assertion `a_write_ready` fails at
@@ -253,9 +276,6 @@ Open:
   (`+verilator+rand+reset+2`, which the sign-off's runs do not use); and the
   frame queue's mutant 90, which is argued in runs/mutants.rst but not
   proved.
-- The flow SDC that would leave `spi_armed` on `clk` stopped the
-  placed-database report on a Tcl domain error and was reverted; its cause
-  is open.
 - The chain part of `scripts/check_floorplan.py` runs only on a stitched
   database, which no target gives it, and it has no self-test of its own. It
   stopped with a TypeError when it sorted the chain ends; since the fix it
