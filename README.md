@@ -124,12 +124,14 @@ GDS recipes were run by hand on its database (`make -f flow/Makefile
 run-drc run-final run-gds`) to judge it at sign-off; `make signoff` from a
 clean clone stops at the eco stage.
 
-The sign-off (`SIGNOFF FAIL`, 25 checks passed) passed bench, gatesim (24 of 24 on the synthesis and
-final netlists), coverage, mutants, equiv, crossings, DRC, LVS (27 of 27), IR drop
-(1.03%), power (187.2 mW), clocks (every clock pin within 150 ps) and antennas (no net over the
-ratio; the stage after the eco now ends with an antenna round). Hold in
-`shift` at `spi_armed` and the peak unit's setup, signoff-17's misses, now
-pass. It failed on:
+The sign-off (`SIGNOFF FAIL`, 25 checks passed) passed bench, gatesim (24
+of 24 on the synthesis and final netlists), coverage, mutants, equiv,
+crossings, DRC, LVS (27 of 27), IR drop (1.03%), power (187.2 mW) and clocks
+(every clock pin within 150 ps). No net is over the antenna ratio (the stage
+after the eco now ends with an antenna round); the antenna check failed only
+on signoff-17's pending row for it, which is removed. Hold in `shift` at
+`spi_armed` and the peak unit's setup, signoff-17's misses, now pass. It
+failed on:
 
 - setup at slow in `func` and `bist`: -0.028 ns on 4 stream buffer
   registers of `u_store.g_stream[0]`;
